@@ -61,6 +61,27 @@ read. A record that arrives while no screen tile is open and has no
 ``CTRL.RUN`` is 0, and while the core domain is in reset. Otherwise it is
 high. ``pix_valid`` is low in reset.
 
+Port timing
+~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of the port's clock at the
+block's own registers, not from the clock pin. The block's clock tree delays
+``core_clk`` by its insertion delay (at most 650 ps), so a neighbour that
+launches into ``splat_*`` or captures ``pix_*`` must be clocked with the same
+latency, within the skew budget. The measured insertion delay at each corner
+is handed to chip integration as a clock-balancing requirement with the
+layout. Against a neighbour clocked at the pin's edge, the budgets below do
+not hold.
+
+===============  =================  ====================================
+Ports            Clock              Delay outside the block, each way
+===============  =================  ====================================
+``splat_*``      ``core_clk``       310 ps
+``pix_*``        ``core_clk``       275 ps
+``apb_*``        ``apb_clk``        2.5 ns
+others           their clock        half the period
+===============  =================  ====================================
+
 Registers
 ---------
 

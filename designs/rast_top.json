@@ -1,0 +1,31 @@
+{
+  "top": "rast_top",
+  "files": [
+    "rtl/rast_pkg.sv",
+    "rtl/rast_sync.sv",
+    "rtl/rast_clock_gate.sv",
+    "rtl/rast_sram_256x128.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.69, "target_ns": 0.69},
+    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "rast_tb",
+    "files": ["model/rast_model.sv", "tb/rast_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rast_model.sv",
+  "macros": ["fakeram_256x128", "rast_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/rast_top.func.sdc", "constraints/rast_top.shift.sdc"]},
+  "goal": {"figure": "bench_cycles_per_splat", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

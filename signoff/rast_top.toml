@@ -1,0 +1,41 @@
+include = "signoff/rast_top.limits.toml"
+design = "designs/rast_top.json"
+patience = 4
+
+[files]
+synth = "build/rast_top/synth.v"
+def = "build/rast_top/6_final.def"
+gds = "build/rast_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "rast_tile"
+lef = "build/rast_tile/views/rast_tile.lef"
+gds = "build/rast_tile/6_final.gds"
+lib = { slow = "build/rast_tile/views/rast_tile_ss.lib", typical = "build/rast_tile/views/rast_tile_tt.lib", fast = "build/rast_tile/views/rast_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and chains are added by the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the register block grants every protection type alike"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
