@@ -78,3 +78,63 @@ swaps again, and the resolve buffer that the drain fills has been sent. The
 front raises ``tiles_clock_enable`` at least ``TILE_WAKE`` (4) cycles before
 the first beat that it sends and holds it until ``TILE_CLOCK_HOLD`` (304)
 cycles after the last flag.
+
+Clocks and budgets
+------------------
+
+``core_clk`` runs at 690 ps. At the slow corner a path loses 20 ps to setup
+uncertainty and 5% of its cell and net delay to derating, and the clock paths
+outside their common part add their own 5% spread. We plan on about 600 ps of
+logic and wire per stage, which at SS is one 18x18 multiply, two 40-bit
+additions or a 64-entry table lookup. Every unit is pipelined to that, so no
+path inside one clock needs a multicycle exception.
+
+The clock tree is split between the levels:
+
+======================================  ==========  =====================================
+Budget                                  Value       Why
+======================================  ==========  =====================================
+Insertion delay, port to any register   650 ps      requirement
+Top's tree to a tile's clock pin        300 ps      leaves 350 ps inside the tile
+Tile's own tree                         250 ps      one gate and four buffer levels
+Skew over the top and all tiles         120 ps      requirement
+Skew between neighbouring tiles         30 ps       term and drain hops cross them
+Top boundary registers against tile 0   30 ps       feeder and resolve hops cross them
+======================================  ==========  =====================================
+
+The top's tree feeds each tile's clock pin early by the tile's own insertion
+delay, which it reads from the tile's timing view, so that the registers of
+both levels arrive together.
+
+A term or drain hop runs from a flop in one tile, about 40 um to its edge,
+across a 10 um channel, and 40 um to a flop in the next tile. Each tile owns
+half of the period. Its term and drain inputs carry an input delay of 345 ps
+(10 ps at least), and its outputs an output delay of 345 ps. For hold, each
+output must change no sooner than 40 ps after the clock (an output delay of
+-40 ps at the minimum), so that the receiver, 30 ps of neighbour skew and the
+8 ps hold uncertainty included, keeps a margin. Hold repair stays inside the
+tiles, where there is room for buffers.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit of 3% of 0.63 V (18.9 mV) is shared out because the
+drops of the levels add: 0.5% (3.2 mV) inside a tile and 2.5% (15.8 mV) on
+the top's grid. The tile is fed over its M6 straps, which are its supply
+pins, so its own drop stays small. The top carries the whole block's current
+from the SoC's bumps down through M9, M8 and M7 to the tiles and the strip.
+
+The top's sign-off feeds each rail at points standing for the SoC's bumps, not
+over every strap. We assume a bump array with one VDD and one VSS bump every
+50 um in each direction, each a 16 x 16 um pad on M9, with the feed points on
+the M9 straps under the pad. At the full-load estimate of about 2.5 W/mm2 for
+this block this gives about 2% of drop on the top's grid, within its 2.5%.
+
+Scan
+----
+
+A tile holds about 12,700 flops in eight chains of about 1,600. The top's
+own ``core_clk`` flops are spread over 64 chains, each of which continues
+through one tile chain, so a chain is about 1,750 flops long. The
+``apb_clk`` flops form a chain of their own. A lockup latch sits where a chain
+leaves the top for a tile.
