@@ -79,12 +79,12 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports apb_rst_n] -to $apb_re
 set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_sync
 
 # Crossings between apb_clk and core_clk
-# The request and the core-in-reset flag reach the other side through
-# two-flop synchronizers, and the held address, data and read word are taken
-# only after the synchronized request or acknowledge, so each crossing needs
-# a bound of one capture period and no hold check.
-set apb_to_core [get_cells {u_regs.request* u_regs.hold_*}]
-set core_to_apb [get_cells {u_regs.acknowledge* u_regs.read_core*}]
+# The APB request, the core's acknowledge and the core-in-reset flag each
+# enter a two-flop synchronizer. The held access and the response word are
+# read only after the synchronized request or acknowledge, so every crossing
+# needs a bound of one capture period and no hold check.
+set apb_to_core [get_cells {u_regs.u_apb.request* u_regs.u_apb.access_*}]
+set core_to_apb [get_cells {u_regs.u_core.acknowledge* u_regs.u_core.response_* u_reset.core_flag*}]
 set_max_delay -ignore_clock_latency 690 -from $apb_to_core -to [get_clocks core_clk]
 set_false_path -hold -from $apb_to_core -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 5000 -from $core_to_apb -to [get_clocks apb_clk]

@@ -64,8 +64,8 @@ set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_sync
 # The two clocks come from separate pins and stay asynchronous in shift. The
 # functional crossings keep their synchronizers and qualified data, so they
 # keep the bound of one capture period and no hold check.
-set apb_to_core [get_cells {u_regs.request* u_regs.hold_*}]
-set core_to_apb [get_cells {u_regs.acknowledge* u_regs.read_core*}]
+set apb_to_core [get_cells {u_regs.u_apb.request* u_regs.u_apb.access_*}]
+set core_to_apb [get_cells {u_regs.u_core.acknowledge* u_regs.u_core.response_* u_reset.core_flag*}]
 set_max_delay -ignore_clock_latency 10000 -from $apb_to_core -to [get_clocks core_clk]
 set_false_path -hold -from $apb_to_core -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 10000 -from $core_to_apb -to [get_clocks apb_clk]
