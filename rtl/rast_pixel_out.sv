@@ -20,7 +20,7 @@ module rast_pixel_out (
   output logic [15:0]      pix_tile
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
 
   typedef struct packed {
     logic [127:0] data;

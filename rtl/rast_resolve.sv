@@ -1,9 +1,10 @@
 // Resolve arithmetic, one pixel a cycle. A drained word is blended with the
 // background of its screen tile: each colour byte is the rounded quotient of
 // Cd (65536 - T) + bg T Wd by Wd 65536, and alpha is the rounded quotient of
-// 255 (65536 - T) + bg_a T by 65536. Two stages form the numerators, then a
-// restoring divider per channel takes two quotient bits a stage, nine in all,
-// the last being the half bit for rounding to nearest even.
+// 255 (65536 - T) + bg_a T by 65536. Four stages form the numerators from
+// small products, then a radix-4 restoring divider per channel yields five
+// quotient digits, two bits below the integer part, and the last stage rounds
+// to nearest even.
 module rast_resolve
   import rast_pkg::*;
 (
@@ -19,29 +20,42 @@ module rast_resolve
 );
 
   localparam int CHANNELS = 3;
-  localparam int DIVIDE_STAGES = 4;
-  localparam int QUOTIENT_WIDTH = 9;
+  localparam int DIVIDE_STAGES = 5;
+  localparam int QUOTIENT_WIDTH = 2 * DIVIDE_STAGES;
+  localparam int REMAINDER_WIDTH = WORD_WSUM_WIDTH;
 
-  // One restoring division step: {quotient bit, remainder}
-  function automatic logic [WORD_WSUM_WIDTH:0] divide_step(
-    input logic [WORD_WSUM_WIDTH-1:0] remainder,
-    input logic                       next_bit,
-    input logic [WORD_WSUM_WIDTH-1:0] divisor
+  // One radix-4 restoring step: {quotient digit, remainder}
+  function automatic logic [REMAINDER_WIDTH+1:0] divide_step(
+    input logic [REMAINDER_WIDTH-1:0] remainder,
+    input logic [1:0]                 next_bits,
+    input logic [REMAINDER_WIDTH-1:0] divisor,
+    input logic [REMAINDER_WIDTH+1:0] divisor_triple
   );
-    logic [WORD_WSUM_WIDTH:0]   shifted;
-    logic [WORD_WSUM_WIDTH+1:0] difference;
-    shifted = {remainder, next_bit};
-    difference = {1'b0, shifted} - {2'b00, divisor};
-    if (difference[WORD_WSUM_WIDTH+1]) begin
-      return {1'b0, shifted[WORD_WSUM_WIDTH-1:0]};
+    logic [REMAINDER_WIDTH+1:0] shifted;
+    logic [REMAINDER_WIDTH+2:0] less_one;
+    logic [REMAINDER_WIDTH+2:0] less_two;
+    logic [REMAINDER_WIDTH+2:0] less_three;
+    shifted = {remainder, next_bits};
+    less_one = {1'b0, shifted} - {3'b000, divisor};
+    less_two = {1'b0, shifted} - {2'b00, divisor, 1'b0};
+    less_three = {1'b0, shifted} - {1'b0, divisor_triple};
+    if (!less_three[REMAINDER_WIDTH+2]) begin
+      return {2'd3, less_three[REMAINDER_WIDTH-1:0]};
     end
-    return {1'b1, difference[WORD_WSUM_WIDTH-1:0]};
+    if (!less_two[REMAINDER_WIDTH+2]) begin
+      return {2'd2, less_two[REMAINDER_WIDTH-1:0]};
+    end
+    if (!less_one[REMAINDER_WIDTH+2]) begin
+      return {2'd1, less_one[REMAINDER_WIDTH-1:0]};
+    end
+    return {2'd0, shifted[REMAINDER_WIDTH-1:0]};
   endfunction
 
-  // Word register behind the SRAM
+  // Word register behind the SRAM, with the tile's background
   logic         word_valid;
   logic         word_buffer;
   logic [127:0] word;
+  logic [31:0]  word_background;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -54,13 +68,14 @@ module rast_resolve
   always_ff @(posedge clk) begin
     word_buffer <= in_buffer;
     word <= in_word;
+    word_background <= background[in_buffer];
   end
 
   // Word fields
-  logic [TRANS_WIDTH-1:0]                        transmittance;
-  logic [TRANS_WIDTH-1:0]                        inverse;
-  logic [WORD_WSUM_WIDTH-1:0]                    weight;
-  logic [CHANNELS-1:0][WORD_CSUM_WIDTH-1:0]      colour;
+  logic [TRANS_WIDTH-1:0]                    transmittance;
+  logic [TRANS_WIDTH-1:0]                    inverse;
+  logic [WORD_WSUM_WIDTH-1:0]                weight;
+  logic [CHANNELS-1:0][WORD_CSUM_WIDTH-1:0]  colour;
 
   assign transmittance = word[WORD_T_LSB +: TRANS_WIDTH];
   assign inverse = ~transmittance;
@@ -69,106 +84,169 @@ module rast_resolve
   assign colour[1] = word[WORD_G_LSB +: WORD_CSUM_WIDTH];
   assign colour[2] = word[WORD_B_LSB +: WORD_CSUM_WIDTH];
 
-  // Stage 1: T Wd, Cd (65536 - T) and (255 - bg_a) T
+  // Stage 1: partial products of T Wd, Cd (65536 - T) and (255 - bg_a) T
+  logic                              part_valid;
+  logic                              part_buffer;
+  logic [1:0][26:0]                  part_tw;
+  logic [CHANNELS-1:0][3:0][22:0]    part_colour;
+  logic [23:0]                       part_alpha;
+  logic [WORD_WSUM_WIDTH-1:0]        part_divisor;
+  logic [23:0]                       part_background;
+  logic [7:0]                        alpha_complement;
+
+  assign alpha_complement = ~word_background[31:24];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= word_valid;
+    end
+  end
+
+  // 65536 - T is ~T + 1: the missing Cd goes into the two low partial
+  // products, which have room for it.
+  always_ff @(posedge clk) begin
+    part_buffer <= word_buffer;
+    part_tw[0] <= transmittance * weight[10:0];
+    part_tw[1] <= transmittance * weight[21:11];
+    for (int k = 0; k < CHANNELS; k++) begin
+      part_colour[k][0] <= colour[k][14:0] * inverse[7:0] + 23'(colour[k][14:0]);
+      part_colour[k][1] <= colour[k][14:0] * inverse[15:8];
+      part_colour[k][2] <= colour[k][29:15] * inverse[7:0] + 23'(colour[k][29:15]);
+      part_colour[k][3] <= colour[k][29:15] * inverse[15:8];
+    end
+    part_alpha <= alpha_complement * transmittance;
+    part_divisor <= weight;
+    part_background <= word_background[23:0];
+  end
+
+  // Stage 2: T Wd, Cd (65536 - T) and the alpha byte
   logic                                          product_valid;
   logic                                          product_buffer;
   logic [TRANS_WIDTH+WORD_WSUM_WIDTH-1:0]        product_tw;
   logic [CHANNELS-1:0][45:0]                     product_colour;
-  logic [23:0]                                   product_alpha;
+  logic [7:0]                                    product_alpha;
   logic [WORD_WSUM_WIDTH-1:0]                    product_divisor;
-  logic [7:0]                                    alpha_complement;
-
-  assign alpha_complement = ~background[word_buffer][31:24];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= word_valid;
-    end
-  end
-
-  // 65536 - T is ~T + 1, so the extra Cd joins the partial products
-  always_ff @(posedge clk) begin
-    product_buffer <= word_buffer;
-    product_tw <= transmittance * weight;
-    for (int k = 0; k < CHANNELS; k++) begin
-      product_colour[k] <= colour[k] * inverse + 46'(colour[k]);
-    end
-    product_alpha <= alpha_complement * transmittance;
-    product_divisor <= weight;
-  end
-
-  // Stage 2: numerators and the alpha byte
-  logic                                          sum_valid;
-  logic                                          sum_buffer;
-  logic [CHANNELS-1:0][46:0]                     sum_colour;
-  logic [7:0]                                    sum_alpha;
-  logic [WORD_WSUM_WIDTH-1:0]                    sum_divisor;
-  logic                                          sum_empty;
+  logic [23:0]                                   product_background;
   logic [23:0]                                   alpha_numerator;
   logic [7:0]                                    alpha_floor;
   logic                                          alpha_up;
 
-  assign alpha_numerator = 24'hFF0000 - product_alpha;
+  assign alpha_numerator = 24'hFF0000 - part_alpha;
   assign alpha_floor = alpha_numerator[23:16];
   assign alpha_up = alpha_numerator[15] & ((|alpha_numerator[14:0]) | alpha_floor[0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      product_valid <= part_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_buffer <= product_buffer;
+    product_buffer <= part_buffer;
+    product_tw <= {part_tw[1], 11'd0} + 38'(part_tw[0]);
     for (int k = 0; k < CHANNELS; k++) begin
-      sum_colour[k] <= 47'(product_colour[k]) + background[product_buffer][8*k +: 8] * product_tw;
+      product_colour[k] <= {part_colour[k][3], 23'd0} + {8'd0, part_colour[k][2], 15'd0} + {15'd0, part_colour[k][1], 8'd0} + 46'(part_colour[k][0]);
     end
-    sum_alpha <= alpha_floor + 8'(alpha_up);
-    sum_divisor <= product_divisor;
-    sum_empty <= product_divisor == '0;
+    product_alpha <= alpha_floor + {7'd0, alpha_up};
+    product_divisor <= part_divisor;
+    product_background <= part_background;
+  end
+
+  // Stage 3: bg T Wd in three parts, and three times Wd for the divider
+  logic                                          blend_valid;
+  logic                                          blend_buffer;
+  logic [CHANNELS-1:0][45:0]                     blend_colour;
+  logic [CHANNELS-1:0][2:0][20:0]                blend_background;
+  logic [7:0]                                    blend_alpha;
+  logic [WORD_WSUM_WIDTH-1:0]                    blend_divisor;
+  logic [WORD_WSUM_WIDTH+1:0]                    blend_triple;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      blend_valid <= 1'b0;
+    end else begin
+      blend_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    blend_buffer <= product_buffer;
+    blend_colour <= product_colour;
+    for (int k = 0; k < CHANNELS; k++) begin
+      blend_background[k][0] <= product_background[8*k +: 8] * product_tw[12:0];
+      blend_background[k][1] <= product_background[8*k +: 8] * product_tw[25:13];
+      blend_background[k][2] <= product_background[8*k +: 8] * product_tw[37:26];
+    end
+    blend_alpha <= product_alpha;
+    blend_divisor <= product_divisor;
+    blend_triple <= {1'b0, product_divisor, 1'b0} + 24'(product_divisor);
+  end
+
+  // Stage 4: numerators
+  logic                                          sum_valid;
+  logic                                          sum_buffer;
+  logic [CHANNELS-1:0][46:0]                     sum_colour;
+  logic [7:0]                                    sum_alpha;
+  logic [WORD_WSUM_WIDTH-1:0]                    sum_divisor;
+  logic [WORD_WSUM_WIDTH+1:0]                    sum_triple;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= blend_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_buffer <= blend_buffer;
+    for (int k = 0; k < CHANNELS; k++) begin
+      sum_colour[k] <= 47'(blend_colour[k]) + {blend_background[k][2], 26'd0} + {13'd0, blend_background[k][1], 13'd0} + 47'(blend_background[k][0]);
+    end
+    sum_alpha <= blend_alpha;
+    sum_divisor <= blend_divisor;
+    sum_triple <= blend_triple;
   end
 
   // Divider pipeline, stage 0 being the numerator register
   logic [DIVIDE_STAGES:0]                                       divide_valid;
   logic [DIVIDE_STAGES:0]                                       divide_buffer;
   logic [DIVIDE_STAGES:0][WORD_WSUM_WIDTH-1:0]                  divide_divisor;
+  logic [DIVIDE_STAGES-1:0][WORD_WSUM_WIDTH+1:0]                divide_triple;
   logic [DIVIDE_STAGES:0][7:0]                                  divide_alpha;
-  logic [DIVIDE_STAGES:0]                                       divide_empty;
-  logic [DIVIDE_STAGES:0][CHANNELS-1:0][WORD_WSUM_WIDTH-1:0]    divide_remainder;
+  logic [DIVIDE_STAGES:0][CHANNELS-1:0][REMAINDER_WIDTH-1:0]    divide_remainder;
   logic [DIVIDE_STAGES:0][CHANNELS-1:0][QUOTIENT_WIDTH-1:0]     divide_bits;
   logic [DIVIDE_STAGES:0][CHANNELS-1:0]                         divide_sticky;
 
-  // Twice the quotient is floor((N >> 15) / Wd), so N[14:0] only feeds the
-  // sticky bit. For every word a tile can drain the quotient is below 512, so
-  // N >> 24 is already below Wd and makes the starting remainder.
+  // Four times the quotient is floor((N >> 14) / Wd), so N[13:0] only feeds
+  // the sticky bit. For every word a tile can drain the quotient is below
+  // 1024, so N >> 24 is already below Wd and makes the starting remainder.
   assign divide_valid[0] = sum_valid;
   assign divide_buffer[0] = sum_buffer;
   assign divide_divisor[0] = sum_divisor;
+  assign divide_triple[0] = sum_triple;
   assign divide_alpha[0] = sum_alpha;
-  assign divide_empty[0] = sum_empty;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_divide_input
     assign divide_remainder[0][k] = sum_colour[k][45:24];
-    assign divide_bits[0][k] = sum_colour[k][23:15];
-    assign divide_sticky[0][k] = |sum_colour[k][14:0];
+    assign divide_bits[0][k] = sum_colour[k][23:14];
+    assign divide_sticky[0][k] = |sum_colour[k][13:0];
   end
 
   for (genvar s = 1; s <= DIVIDE_STAGES; s++) begin : g_divide
-    logic [CHANNELS-1:0][WORD_WSUM_WIDTH-1:0]  next_remainder;
+    logic [CHANNELS-1:0][REMAINDER_WIDTH-1:0]  next_remainder;
     logic [CHANNELS-1:0][QUOTIENT_WIDTH-1:0]   next_bits;
 
     always_comb begin
       for (int k = 0; k < CHANNELS; k++) begin
-        logic [WORD_WSUM_WIDTH:0] first_step;
-        logic [WORD_WSUM_WIDTH:0] second_step;
-        first_step = divide_step(divide_remainder[s-1][k], divide_bits[s-1][k][QUOTIENT_WIDTH-1], divide_divisor[s-1]);
-        second_step = divide_step(first_step[WORD_WSUM_WIDTH-1:0], divide_bits[s-1][k][QUOTIENT_WIDTH-2], divide_divisor[s-1]);
-        next_remainder[k] = second_step[WORD_WSUM_WIDTH-1:0];
-        next_bits[k] = {divide_bits[s-1][k][QUOTIENT_WIDTH-3:0], first_step[WORD_WSUM_WIDTH], second_step[WORD_WSUM_WIDTH]};
+        logic [REMAINDER_WIDTH+1:0] step;
+        step = divide_step(divide_remainder[s-1][k], divide_bits[s-1][k][QUOTIENT_WIDTH-1 -: 2], divide_divisor[s-1], divide_triple[s-1]);
+        next_remainder[k] = step[REMAINDER_WIDTH-1:0];
+        next_bits[k] = {divide_bits[s-1][k][QUOTIENT_WIDTH-3:0], step[REMAINDER_WIDTH +: 2]};
       end
     end
 
@@ -184,27 +262,33 @@ module rast_resolve
       divide_buffer[s] <= divide_buffer[s-1];
       divide_divisor[s] <= divide_divisor[s-1];
       divide_alpha[s] <= divide_alpha[s-1];
-      divide_empty[s] <= divide_empty[s-1];
       divide_remainder[s] <= next_remainder;
       divide_bits[s] <= next_bits;
       divide_sticky[s] <= divide_sticky[s-1];
     end
+
+    if (s < DIVIDE_STAGES) begin : g_triple
+      always_ff @(posedge clk) begin
+        divide_triple[s] <= divide_triple[s-1];
+      end
+    end
   end
 
-  // Last step, rounding and the empty-pixel background
+  // Rounding, and the background where Wd is 0
   logic [CHANNELS-1:0][7:0] rounded;
+  logic                     empty;
 
   always_comb begin
     for (int k = 0; k < CHANNELS; k++) begin
-      logic [WORD_WSUM_WIDTH:0]   last_step;
-      logic [QUOTIENT_WIDTH-1:0]  quotient;
-      logic                       sticky;
-      last_step = divide_step(divide_remainder[DIVIDE_STAGES][k], divide_bits[DIVIDE_STAGES][k][QUOTIENT_WIDTH-1], divide_divisor[DIVIDE_STAGES]);
-      quotient = {divide_bits[DIVIDE_STAGES][k][QUOTIENT_WIDTH-2:0], last_step[WORD_WSUM_WIDTH]};
-      sticky = divide_sticky[DIVIDE_STAGES][k] | (|last_step[WORD_WSUM_WIDTH-1:0]);
-      rounded[k] = quotient[8:1] + {7'd0, quotient[0] & (sticky | quotient[1])};
+      logic [QUOTIENT_WIDTH-1:0] quotient;
+      logic                      sticky;
+      quotient = divide_bits[DIVIDE_STAGES][k];
+      sticky = divide_sticky[DIVIDE_STAGES][k] | quotient[0] | (|divide_remainder[DIVIDE_STAGES][k]);
+      rounded[k] = quotient[9:2] + {7'd0, quotient[1] & (sticky | quotient[2])};
     end
   end
+
+  assign empty = divide_divisor[DIVIDE_STAGES] == '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -216,7 +300,7 @@ module rast_resolve
 
   always_ff @(posedge clk) begin
     out_buffer <= divide_buffer[DIVIDE_STAGES];
-    if (divide_empty[DIVIDE_STAGES]) begin
+    if (empty) begin
       out_pixel <= background[divide_buffer[DIVIDE_STAGES]];
     end else begin
       out_pixel <= {divide_alpha[DIVIDE_STAGES], rounded[2], rounded[1], rounded[0]};
