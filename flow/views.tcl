@@ -1,0 +1,26 @@
+# Abstract and timing views of a level, one corner (CORNER) a session
+set build $::env(BUILD)
+set level $::env(LEVEL)
+set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+file mkdir $build/views
+
+# The timing model would count the driving cell of the clock port into
+# every arc, so the views are written from a copy without set_driving_cell
+set fp [open constraints/$level.func.sdc]
+set lines [split [read $fp] "\n"]
+close $fp
+set sdc_file $build/views/$level.views.sdc
+set fp [open $sdc_file w]
+puts $fp [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+close $fp
+
+set input $build/$view_source.odb
+source flow/common.tcl
+estimate_parasitics -placement
+
+set corner_name [string tolower $corner]
+write_timing_model -library_name ${level}_$corner_name -cell_name $level \
+  $build/views/${level}_$corner_name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+}
