@@ -2,7 +2,7 @@
 // One splat is issued every SPLAT_CYCLES cycles from the bank in turn, and
 // only once its record has been written. The splat that ends a screen tile
 // waits for flag_allowed and the flag spacing. An issue is followed by a fixed
-// pipeline, so beat 0 of a splat is on the term bus exactly nine cycles later
+// pipeline, so beat 0 of a splat is on the term bus exactly eleven cycles later
 // and the spacing of issues is the spacing of flags on the bus.
 module rast_feeder (
   input  logic              clk,
@@ -52,7 +52,7 @@ module rast_feeder (
 
   localparam int SPLAT_CYCLES = rast_pkg::SPLAT_CYCLES;
   localparam int WAIT_BITS = (SPLAT_CYCLES > 1) ? $clog2(SPLAT_CYCLES) : 1;
-  localparam int STAGES = 11;
+  localparam int STAGES = 13;
 
   logic                  current_bank;
   logic [10:0]           current_index;
@@ -79,6 +79,7 @@ module rast_feeder (
   logic                  decode_last;
   logic                  square_last;
   logic                  product_last;
+  logic                  combine_last;
 
   logic [31:0]           active_background;
   logic                  commit;
@@ -104,6 +105,7 @@ module rast_feeder (
 
   logic [31:0]           beat3_colour;
   logic [9:0]            beat3_weight;
+  logic                  beat_last;
   logic [143:0]          west_rows;
   logic [143:0]          east_rows;
   logic [143:0]          term_west_low;
@@ -203,6 +205,9 @@ module rast_feeder (
     if (stage_valid[4]) begin
       product_last <= square_last;
     end
+    if (stage_valid[5]) begin
+      combine_last <= product_last;
+    end
   end
 
   // Configuration commit
@@ -236,6 +241,7 @@ module rast_feeder (
     .decode_load  (stage_valid[2]),
     .square_load  (stage_valid[3]),
     .product_load (stage_valid[4]),
+    .combine_load (stage_valid[5]),
     .record       (record),
     .tile         (capture_tile),
     .segment      (segment),
@@ -271,12 +277,13 @@ module rast_feeder (
 
   rast_term_lanes u_lanes (
     .clk               (clk),
-    .kind_q            (stage_valid[5]),
-    .kind_b            (stage_valid[6]),
-    .kind_c            (stage_valid[7]),
-    .sum_load          (stage_valid[6] | stage_valid[7] | stage_valid[8]),
-    .lane_load         (stage_valid[7] | stage_valid[8] | stage_valid[9]),
-    .saturate_unsigned (stage_valid[10]),
+    .kind_q            (stage_valid[6]),
+    .kind_b            (stage_valid[7]),
+    .kind_c            (stage_valid[8]),
+    .sum_load          (stage_valid[7] | stage_valid[8] | stage_valid[9]),
+    .partial_load      (stage_valid[8] | stage_valid[9] | stage_valid[10]),
+    .lane_load         (stage_valid[9] | stage_valid[10] | stage_valid[11]),
+    .saturate_unsigned (stage_valid[12]),
     .a_dx2             (a_dx2),
     .b_dx_dyc          (b_dx_dyc),
     .c_dy2             (c_dy2),
@@ -293,11 +300,12 @@ module rast_feeder (
     .term              (term)
   );
 
-  // Beat 3 payload
+  // Beat 3 payload and last flag
   always_ff @(posedge clk) begin
-    if (stage_valid[8]) begin
+    if (stage_valid[9]) begin
       beat3_colour <= colour;
       beat3_weight <= weight;
+      beat_last <= combine_last;
     end
   end
 
@@ -316,15 +324,15 @@ module rast_feeder (
   // Beats 0, 1 and 3 are the same on both columns, so the upper half of the
   // payload is one register for both buses.
   always_ff @(posedge clk) begin
-    if (stage_valid[8] | stage_valid[9]) begin
+    if (stage_valid[10] | stage_valid[11]) begin
       term_west_low <= term[7:0];
       term_east_low <= term[7:0];
       term_high <= term[15:8];
-    end else if (stage_valid[10]) begin
+    end else if (stage_valid[12]) begin
       term_west_low <= west_rows;
       term_east_low <= east_rows;
       term_high <= '0;
-    end else if (stage_valid[11]) begin
+    end else if (stage_valid[13]) begin
       term_west_low <= 144'({beat3_weight, beat3_colour});
       term_east_low <= 144'({beat3_weight, beat3_colour});
       term_high <= '0;
@@ -338,12 +346,12 @@ module rast_feeder (
       term_last <= 1'b0;
       tile_flagged <= 1'b0;
     end else begin
-      term_valid <= |stage_valid[11:8];
-      term_beat <= {stage_valid[10] | stage_valid[11], stage_valid[9] | stage_valid[11]};
-      if (stage_valid[8]) begin
-        term_last <= product_last;
+      term_valid <= |stage_valid[13:10];
+      term_beat <= {stage_valid[12] | stage_valid[13], stage_valid[11] | stage_valid[13]};
+      if (stage_valid[10]) begin
+        term_last <= beat_last;
       end
-      tile_flagged <= stage_valid[8] & product_last;
+      tile_flagged <= stage_valid[10] & beat_last;
     end
   end
 

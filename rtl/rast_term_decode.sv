@@ -1,15 +1,17 @@
 // Record decode and per-splat products for the term arithmetic.
 // The first stage reads the FP16 fields as signed mantissas and exponents,
 // marks void splats and forms the offsets DX0, DY0 and DYC of column 0, row 0
-// and the centre line. Two multiply stages then form every product that the
-// column and row polynomials need. Each stage loads once per splat and holds
-// its value until the next splat, so later stages may read it for four cycles.
+// and the centre line. Three stages then form every product that the column
+// and row polynomials need, the widest ones in three parts that are added in
+// the last stage. Each stage loads once per splat and holds its value until
+// the next splat, so later stages may read it for four cycles.
 module rast_term_decode (
   input  logic                clk,
 
   input  logic                decode_load,
   input  logic                square_load,
   input  logic                product_load,
+  input  logic                combine_load,
   input  logic [127:0]        record,
   input  logic [15:0]         tile,
 
@@ -83,6 +85,21 @@ module rast_term_decode (
   logic [4:0]           square_exponent_c;
   logic [31:0]          square_colour;
 
+  logic [2:0][22:0]     a_dx2_part;
+  logic [2:0][26:0]     b_dx_dyc_part;
+  logic [2:0][22:0]     c_dy2_part;
+  logic signed [27:0]   product_a_dx;
+  logic signed [27:0]   product_b_dyc;
+  logic signed [27:0]   product_b_dx;
+  logic signed [27:0]   product_c_dy;
+  logic signed [11:0]   product_mantissa_a;
+  logic signed [11:0]   product_mantissa_b;
+  logic signed [11:0]   product_mantissa_c;
+  logic [4:0]           product_exponent_a;
+  logic [4:0]           product_exponent_b;
+  logic [4:0]           product_exponent_c;
+  logic [31:0]          product_colour;
+
   logic signed [11:0]   decode_mantissa_a;
   logic signed [11:0]   decode_mantissa_b;
   logic signed [11:0]   decode_mantissa_c;
@@ -155,23 +172,49 @@ module rast_term_decode (
     end
   end
 
-  // Second products
+  // Second products, in parts
   always_ff @(posedge clk) begin
     if (product_load) begin
-      a_dx2 <= square_mantissa_a * $signed({1'b0, dx2});
-      b_dx_dyc <= square_b_dyc * square_dx0;
-      c_dy2 <= square_mantissa_c * $signed({1'b0, dy2});
-      a_dx <= square_a_dx;
-      b_dyc <= square_b_dyc;
-      b_dx <= square_b_dx;
-      c_dy <= square_c_dy;
-      mantissa_a <= square_mantissa_a;
-      mantissa_b <= square_mantissa_b;
-      mantissa_c <= square_mantissa_c;
-      exponent_a <= square_exponent_a;
-      exponent_b <= square_exponent_b;
-      exponent_c <= square_exponent_c;
-      colour <= square_colour;
+      a_dx2_part[0] <= square_mantissa_a * $signed({1'b0, dx2[10:0]});
+      a_dx2_part[1] <= square_mantissa_a * $signed({1'b0, dx2[21:11]});
+      a_dx2_part[2] <= square_mantissa_a * $signed({1'b0, dx2[31:22]});
+      b_dx_dyc_part[0] <= $signed({1'b0, square_b_dyc[9:0]}) * square_dx0;
+      b_dx_dyc_part[1] <= $signed({1'b0, square_b_dyc[19:10]}) * square_dx0;
+      b_dx_dyc_part[2] <= $signed(square_b_dyc[27:20]) * square_dx0;
+      c_dy2_part[0] <= square_mantissa_c * $signed({1'b0, dy2[10:0]});
+      c_dy2_part[1] <= square_mantissa_c * $signed({1'b0, dy2[21:11]});
+      c_dy2_part[2] <= square_mantissa_c * $signed({1'b0, dy2[31:22]});
+      product_a_dx <= square_a_dx;
+      product_b_dyc <= square_b_dyc;
+      product_b_dx <= square_b_dx;
+      product_c_dy <= square_c_dy;
+      product_mantissa_a <= square_mantissa_a;
+      product_mantissa_b <= square_mantissa_b;
+      product_mantissa_c <= square_mantissa_c;
+      product_exponent_a <= square_exponent_a;
+      product_exponent_b <= square_exponent_b;
+      product_exponent_c <= square_exponent_c;
+      product_colour <= square_colour;
+    end
+  end
+
+  // Parts added
+  always_ff @(posedge clk) begin
+    if (combine_load) begin
+      a_dx2 <= (44'($signed(a_dx2_part[2])) <<< 22) + (44'($signed(a_dx2_part[1])) <<< 11) + 44'($signed(a_dx2_part[0]));
+      b_dx_dyc <= (44'($signed(b_dx_dyc_part[2])) <<< 20) + (44'($signed(b_dx_dyc_part[1])) <<< 10) + 44'($signed(b_dx_dyc_part[0]));
+      c_dy2 <= (44'($signed(c_dy2_part[2])) <<< 22) + (44'($signed(c_dy2_part[1])) <<< 11) + 44'($signed(c_dy2_part[0]));
+      a_dx <= product_a_dx;
+      b_dyc <= product_b_dyc;
+      b_dx <= product_b_dx;
+      c_dy <= product_c_dy;
+      mantissa_a <= product_mantissa_a;
+      mantissa_b <= product_mantissa_b;
+      mantissa_c <= product_mantissa_c;
+      exponent_a <= product_exponent_a;
+      exponent_b <= product_exponent_b;
+      exponent_c <= product_exponent_c;
+      colour <= product_colour;
     end
   end
 

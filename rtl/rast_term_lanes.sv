@@ -4,6 +4,8 @@
 // FP16 exponent. The Q, B and C coefficients pass in three consecutive
 // cycles and share the shifters and the sixteen lane adders. Sums are kept
 // modulo 2^76, which holds every true term exactly, and are saturated last.
+// A lane first forms K1 x + K2 x^2 from base-4 digits of x and x^2, with the
+// triples 3 K1 and 3 K2 made once, and then adds K0 in a stage of its own.
 module rast_term_lanes (
   input  logic                    clk,
 
@@ -11,6 +13,7 @@ module rast_term_lanes (
   input  logic                    kind_b,
   input  logic                    kind_c,
   input  logic                    sum_load,
+  input  logic                    partial_load,
   input  logic                    lane_load,
   input  logic                    saturate_unsigned,
 
@@ -33,6 +36,23 @@ module rast_term_lanes (
 
   localparam int WIDTH = 76;
   localparam int FRACTION = 22;
+  localparam int PARTIAL = 71;
+
+  // One base-4 digit of a constant times a coefficient, from the coefficient
+  // and its triple
+  function automatic logic signed [PARTIAL-1:0] multiple(
+    input logic signed [PARTIAL-1:0] single,
+    input logic signed [PARTIAL-1:0] triple,
+    input int                        factor,
+    input int                        digit
+  );
+    case ((factor >> (2 * digit)) & 3)
+      1: return single <<< (2 * digit);
+      2: return single <<< (2 * digit + 1);
+      3: return triple <<< (2 * digit);
+      default: return '0;
+    endcase
+  endfunction
 
   logic [4:0]               shift;
   logic signed [WIDTH-1:0]  source0;
@@ -47,7 +67,10 @@ module rast_term_lanes (
 
   logic signed [WIDTH-1:0]  k0;
   logic signed [64:0]       k1;
+  logic signed [66:0]       k1_triple;
   logic signed [50:0]       k2;
+  logic signed [52:0]       k2_triple;
+  logic signed [WIDTH-1:0]  partial_k0;
 
   logic [15:0][17:0]        lane_field;
   logic [15:0]              lane_negative;
@@ -93,18 +116,38 @@ module rast_term_lanes (
     if (sum_load) begin
       k0 <= slot0 + slot1;
       k1 <= 65'(slot2) + 65'(slot3);
+      k1_triple <= 67'(slot2) + (67'(slot2) <<< 1) + 67'(slot3) + (67'(slot3) <<< 1);
       k2 <= slot4;
+      k2_triple <= 53'(slot4) + (53'(slot4) <<< 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_load) begin
+      partial_k0 <= k0;
     end
   end
 
   // Lane sums
   for (genvar x = 0; x < 16; x++) begin : g_lane
-    localparam logic signed [4:0] COLUMN = 5'(x);
-    localparam logic signed [8:0] COLUMN_SQUARE = 9'(x * x);
+    logic signed [PARTIAL-1:0] partial_next;
+    logic signed [PARTIAL-1:0] partial;
+    logic signed [WIDTH-1:0]   sum;
 
-    logic signed [WIDTH-1:0] sum;
+    assign partial_next = multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 0)
+                        + multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 1)
+                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 0)
+                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 1)
+                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 2)
+                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 3);
 
-    assign sum = k0 + WIDTH'(k1 * COLUMN) + WIDTH'(k2 * COLUMN_SQUARE);
+    always_ff @(posedge clk) begin
+      if (partial_load) begin
+        partial <= partial_next;
+      end
+    end
+
+    assign sum = partial_k0 + WIDTH'(partial);
 
     always_ff @(posedge clk) begin
       if (lane_load) begin
