@@ -2,7 +2,7 @@
 // One splat is issued every SPLAT_CYCLES cycles from the bank in turn, and
 // only once its record has been written. The splat that ends a screen tile
 // waits for flag_allowed and the flag spacing. An issue is followed by a fixed
-// pipeline, so beat 0 of a splat is on the term bus exactly eleven cycles later
+// pipeline, so beat 0 of a splat is on the term bus exactly twelve cycles later
 // and the spacing of issues is the spacing of flags on the bus.
 module rast_feeder (
   input  logic              clk,
@@ -52,7 +52,7 @@ module rast_feeder (
 
   localparam int SPLAT_CYCLES = rast_pkg::SPLAT_CYCLES;
   localparam int WAIT_BITS = (SPLAT_CYCLES > 1) ? $clog2(SPLAT_CYCLES) : 1;
-  localparam int STAGES = 13;
+  localparam int STAGES = 14;
 
   logic                  current_bank;
   logic [10:0]           current_index;
@@ -199,13 +199,13 @@ module rast_feeder (
     if (stage_valid[2]) begin
       decode_last <= capture_last;
     end
-    if (stage_valid[3]) begin
+    if (stage_valid[4]) begin
       square_last <= decode_last;
     end
-    if (stage_valid[4]) begin
+    if (stage_valid[5]) begin
       product_last <= square_last;
     end
-    if (stage_valid[5]) begin
+    if (stage_valid[6]) begin
       combine_last <= product_last;
     end
   end
@@ -239,9 +239,6 @@ module rast_feeder (
   rast_term_decode u_decode (
     .clk          (clk),
     .decode_load  (stage_valid[2]),
-    .square_load  (stage_valid[3]),
-    .product_load (stage_valid[4]),
-    .combine_load (stage_valid[5]),
     .record       (record),
     .tile         (capture_tile),
     .segment      (segment),
@@ -267,9 +264,9 @@ module rast_feeder (
     .core_reset    (core_reset),
     .commit        (commit),
     .shadow_weight (shadow_weight),
-    .lookup_load   (stage_valid[3]),
-    .product_load  (stage_valid[4]),
-    .weight_load   (stage_valid[5]),
+    .lookup_load   (stage_valid[4]),
+    .product_load  (stage_valid[5]),
+    .weight_load   (stage_valid[6]),
     .segment       (segment),
     .position      (position),
     .weight        (weight)
@@ -277,13 +274,9 @@ module rast_feeder (
 
   rast_term_lanes u_lanes (
     .clk               (clk),
-    .kind_q            (stage_valid[6]),
-    .kind_b            (stage_valid[7]),
-    .kind_c            (stage_valid[8]),
-    .sum_load          (stage_valid[7] | stage_valid[8] | stage_valid[9]),
-    .partial_load      (stage_valid[8] | stage_valid[9] | stage_valid[10]),
-    .lane_load         (stage_valid[9] | stage_valid[10] | stage_valid[11]),
-    .saturate_unsigned (stage_valid[12]),
+    .kind_q            (stage_valid[7]),
+    .kind_b            (stage_valid[8]),
+    .saturate_unsigned (stage_valid[13]),
     .a_dx2             (a_dx2),
     .b_dx_dyc          (b_dx_dyc),
     .c_dy2             (c_dy2),
@@ -302,7 +295,7 @@ module rast_feeder (
 
   // Beat 3 payload and last flag
   always_ff @(posedge clk) begin
-    if (stage_valid[9]) begin
+    if (stage_valid[10]) begin
       beat3_colour <= colour;
       beat3_weight <= weight;
       beat_last <= combine_last;
@@ -324,15 +317,15 @@ module rast_feeder (
   // Beats 0, 1 and 3 are the same on both columns, so the upper half of the
   // payload is one register for both buses.
   always_ff @(posedge clk) begin
-    if (stage_valid[10] | stage_valid[11]) begin
+    if (stage_valid[11] | stage_valid[12]) begin
       term_west_low <= term[7:0];
       term_east_low <= term[7:0];
       term_high <= term[15:8];
-    end else if (stage_valid[12]) begin
+    end else if (stage_valid[13]) begin
       term_west_low <= west_rows;
       term_east_low <= east_rows;
       term_high <= '0;
-    end else if (stage_valid[13]) begin
+    end else if (stage_valid[14]) begin
       term_west_low <= 144'({beat3_weight, beat3_colour});
       term_east_low <= 144'({beat3_weight, beat3_colour});
       term_high <= '0;
@@ -346,12 +339,12 @@ module rast_feeder (
       term_last <= 1'b0;
       tile_flagged <= 1'b0;
     end else begin
-      term_valid <= |stage_valid[13:10];
-      term_beat <= {stage_valid[12] | stage_valid[13], stage_valid[11] | stage_valid[13]};
-      if (stage_valid[10]) begin
+      term_valid <= |stage_valid[14:11];
+      term_beat <= {stage_valid[13] | stage_valid[14], stage_valid[12] | stage_valid[14]};
+      if (stage_valid[11]) begin
         term_last <= beat_last;
       end
-      tile_flagged <= stage_valid[10] & beat_last;
+      tile_flagged <= stage_valid[11] & beat_last;
     end
   end
 

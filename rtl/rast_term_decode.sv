@@ -1,17 +1,15 @@
 // Record decode and per-splat products for the term arithmetic.
 // The first stage reads the FP16 fields as signed mantissas and exponents,
 // marks void splats and forms the offsets DX0, DY0 and DYC of column 0, row 0
-// and the centre line. Three stages then form every product that the column
-// and row polynomials need, the widest ones in three parts that are added in
-// the last stage. Each stage loads once per splat and holds its value until
-// the next splat, so later stages may read it for four cycles.
+// and the centre line. Four stages then form every product that the column
+// and row polynomials need. Products wider than a stage allows are built from
+// parts that are added in the following stage. Each stage loads once per splat and holds its value until
+// the next splat, so later stages may read it for four cycles. The product
+// stages need no load enable, because they only follow the held decode stage.
 module rast_term_decode (
   input  logic                clk,
 
   input  logic                decode_load,
-  input  logic                square_load,
-  input  logic                product_load,
-  input  logic                combine_load,
   input  logic [127:0]        record,
   input  logic [15:0]         tile,
 
@@ -69,6 +67,21 @@ module rast_term_decode (
   logic signed [16:0]   dy0;
   logic signed [16:0]   dyc;
   logic [31:0]          decode_colour;
+
+  logic [31:0]          part_dx2;
+  logic [31:0]          part_dy2;
+  logic [1:0][20:0]     part_a_dx;
+  logic [1:0][20:0]     part_b_dyc;
+  logic [1:0][20:0]     part_b_dx;
+  logic [1:0][20:0]     part_c_dy;
+  logic signed [16:0]   part_dx0;
+  logic signed [11:0]   part_mantissa_a;
+  logic signed [11:0]   part_mantissa_b;
+  logic signed [11:0]   part_mantissa_c;
+  logic [4:0]           part_exponent_a;
+  logic [4:0]           part_exponent_b;
+  logic [4:0]           part_exponent_c;
+  logic [31:0]          part_colour;
 
   logic [31:0]          dx2;
   logic [31:0]          dy2;
@@ -151,71 +164,87 @@ module rast_term_decode (
     end
   end
 
-  // First products
+  // First products, in parts
   // The squares are below 2^32, so their low 32 bits are exact.
   always_ff @(posedge clk) begin
-    if (square_load) begin
-      dx2 <= 32'(dx0 * dx0);
-      dy2 <= 32'(dy0 * dy0);
-      square_a_dx <= decode_mantissa_a * dx0;
-      square_b_dyc <= decode_mantissa_b * dyc;
-      square_b_dx <= decode_mantissa_b * dx0;
-      square_c_dy <= decode_mantissa_c * dy0;
-      square_dx0 <= dx0;
-      square_mantissa_a <= decode_mantissa_a;
-      square_mantissa_b <= decode_mantissa_b;
-      square_mantissa_c <= decode_mantissa_c;
-      square_exponent_a <= decode_exponent_a;
-      square_exponent_b <= decode_exponent_b;
-      square_exponent_c <= decode_exponent_c;
-      square_colour <= decode_colour;
-    end
+    part_dx2 <= 32'(dx0 * dx0);
+    part_dy2 <= 32'(dy0 * dy0);
+    part_a_dx[0] <= decode_mantissa_a * $signed({1'b0, dx0[8:0]});
+    part_a_dx[1] <= decode_mantissa_a * $signed(dx0[16:9]);
+    part_b_dyc[0] <= decode_mantissa_b * $signed({1'b0, dyc[8:0]});
+    part_b_dyc[1] <= decode_mantissa_b * $signed(dyc[16:9]);
+    part_b_dx[0] <= decode_mantissa_b * $signed({1'b0, dx0[8:0]});
+    part_b_dx[1] <= decode_mantissa_b * $signed(dx0[16:9]);
+    part_c_dy[0] <= decode_mantissa_c * $signed({1'b0, dy0[8:0]});
+    part_c_dy[1] <= decode_mantissa_c * $signed(dy0[16:9]);
+    part_dx0 <= dx0;
+    part_mantissa_a <= decode_mantissa_a;
+    part_mantissa_b <= decode_mantissa_b;
+    part_mantissa_c <= decode_mantissa_c;
+    part_exponent_a <= decode_exponent_a;
+    part_exponent_b <= decode_exponent_b;
+    part_exponent_c <= decode_exponent_c;
+    part_colour <= decode_colour;
+  end
+
+  // First products
+  always_ff @(posedge clk) begin
+    dx2 <= part_dx2;
+    dy2 <= part_dy2;
+    square_a_dx <= (28'($signed(part_a_dx[1])) <<< 9) + 28'($signed(part_a_dx[0]));
+    square_b_dyc <= (28'($signed(part_b_dyc[1])) <<< 9) + 28'($signed(part_b_dyc[0]));
+    square_b_dx <= (28'($signed(part_b_dx[1])) <<< 9) + 28'($signed(part_b_dx[0]));
+    square_c_dy <= (28'($signed(part_c_dy[1])) <<< 9) + 28'($signed(part_c_dy[0]));
+    square_dx0 <= part_dx0;
+    square_mantissa_a <= part_mantissa_a;
+    square_mantissa_b <= part_mantissa_b;
+    square_mantissa_c <= part_mantissa_c;
+    square_exponent_a <= part_exponent_a;
+    square_exponent_b <= part_exponent_b;
+    square_exponent_c <= part_exponent_c;
+    square_colour <= part_colour;
   end
 
   // Second products, in parts
   always_ff @(posedge clk) begin
-    if (product_load) begin
-      a_dx2_part[0] <= square_mantissa_a * $signed({1'b0, dx2[10:0]});
-      a_dx2_part[1] <= square_mantissa_a * $signed({1'b0, dx2[21:11]});
-      a_dx2_part[2] <= square_mantissa_a * $signed({1'b0, dx2[31:22]});
-      b_dx_dyc_part[0] <= $signed({1'b0, square_b_dyc[9:0]}) * square_dx0;
-      b_dx_dyc_part[1] <= $signed({1'b0, square_b_dyc[19:10]}) * square_dx0;
-      b_dx_dyc_part[2] <= $signed(square_b_dyc[27:20]) * square_dx0;
-      c_dy2_part[0] <= square_mantissa_c * $signed({1'b0, dy2[10:0]});
-      c_dy2_part[1] <= square_mantissa_c * $signed({1'b0, dy2[21:11]});
-      c_dy2_part[2] <= square_mantissa_c * $signed({1'b0, dy2[31:22]});
-      product_a_dx <= square_a_dx;
-      product_b_dyc <= square_b_dyc;
-      product_b_dx <= square_b_dx;
-      product_c_dy <= square_c_dy;
-      product_mantissa_a <= square_mantissa_a;
-      product_mantissa_b <= square_mantissa_b;
-      product_mantissa_c <= square_mantissa_c;
-      product_exponent_a <= square_exponent_a;
-      product_exponent_b <= square_exponent_b;
-      product_exponent_c <= square_exponent_c;
-      product_colour <= square_colour;
-    end
+    a_dx2_part[0] <= square_mantissa_a * $signed({1'b0, dx2[10:0]});
+    a_dx2_part[1] <= square_mantissa_a * $signed({1'b0, dx2[21:11]});
+    a_dx2_part[2] <= square_mantissa_a * $signed({1'b0, dx2[31:22]});
+    b_dx_dyc_part[0] <= $signed({1'b0, square_b_dyc[9:0]}) * square_dx0;
+    b_dx_dyc_part[1] <= $signed({1'b0, square_b_dyc[19:10]}) * square_dx0;
+    b_dx_dyc_part[2] <= $signed(square_b_dyc[27:20]) * square_dx0;
+    c_dy2_part[0] <= square_mantissa_c * $signed({1'b0, dy2[10:0]});
+    c_dy2_part[1] <= square_mantissa_c * $signed({1'b0, dy2[21:11]});
+    c_dy2_part[2] <= square_mantissa_c * $signed({1'b0, dy2[31:22]});
+    product_a_dx <= square_a_dx;
+    product_b_dyc <= square_b_dyc;
+    product_b_dx <= square_b_dx;
+    product_c_dy <= square_c_dy;
+    product_mantissa_a <= square_mantissa_a;
+    product_mantissa_b <= square_mantissa_b;
+    product_mantissa_c <= square_mantissa_c;
+    product_exponent_a <= square_exponent_a;
+    product_exponent_b <= square_exponent_b;
+    product_exponent_c <= square_exponent_c;
+    product_colour <= square_colour;
   end
 
   // Parts added
   always_ff @(posedge clk) begin
-    if (combine_load) begin
-      a_dx2 <= (44'($signed(a_dx2_part[2])) <<< 22) + (44'($signed(a_dx2_part[1])) <<< 11) + 44'($signed(a_dx2_part[0]));
-      b_dx_dyc <= (44'($signed(b_dx_dyc_part[2])) <<< 20) + (44'($signed(b_dx_dyc_part[1])) <<< 10) + 44'($signed(b_dx_dyc_part[0]));
-      c_dy2 <= (44'($signed(c_dy2_part[2])) <<< 22) + (44'($signed(c_dy2_part[1])) <<< 11) + 44'($signed(c_dy2_part[0]));
-      a_dx <= product_a_dx;
-      b_dyc <= product_b_dyc;
-      b_dx <= product_b_dx;
-      c_dy <= product_c_dy;
-      mantissa_a <= product_mantissa_a;
-      mantissa_b <= product_mantissa_b;
-      mantissa_c <= product_mantissa_c;
-      exponent_a <= product_exponent_a;
-      exponent_b <= product_exponent_b;
-      exponent_c <= product_exponent_c;
-      colour <= product_colour;
-    end
+    a_dx2 <= (44'($signed(a_dx2_part[2])) <<< 22) + (44'($signed(a_dx2_part[1])) <<< 11) + 44'($signed(a_dx2_part[0]));
+    b_dx_dyc <= (44'($signed(b_dx_dyc_part[2])) <<< 20) + (44'($signed(b_dx_dyc_part[1])) <<< 10) + 44'($signed(b_dx_dyc_part[0]));
+    c_dy2 <= (44'($signed(c_dy2_part[2])) <<< 22) + (44'($signed(c_dy2_part[1])) <<< 11) + 44'($signed(c_dy2_part[0]));
+    a_dx <= product_a_dx;
+    b_dyc <= product_b_dyc;
+    b_dx <= product_b_dx;
+    c_dy <= product_c_dy;
+    mantissa_a <= product_mantissa_a;
+    mantissa_b <= product_mantissa_b;
+    mantissa_c <= product_mantissa_c;
+    exponent_a <= product_exponent_a;
+    exponent_b <= product_exponent_b;
+    exponent_c <= product_exponent_c;
+    colour <= product_colour;
   end
 
 endmodule

@@ -11,10 +11,6 @@ module rast_term_lanes (
 
   input  logic                    kind_q,
   input  logic                    kind_b,
-  input  logic                    kind_c,
-  input  logic                    sum_load,
-  input  logic                    partial_load,
-  input  logic                    lane_load,
   input  logic                    saturate_unsigned,
 
   input  logic signed [43:0]      a_dx2,
@@ -101,31 +97,24 @@ module rast_term_lanes (
   end
 
   // Shift
+  // The stages from here on load every cycle and carry whatever kind entered
+  // three cycles before, so they need no enable.
   always_ff @(posedge clk) begin
-    if (kind_q | kind_b | kind_c) begin
-      slot0 <= source0 <<< shift;
-      slot1 <= kind_q ? (WIDTH'(b_dx_dyc) <<< exponent_b) : '0;
-      slot2 <= 64'(source2) <<< shift;
-      slot3 <= kind_q ? (63'($signed({b_dyc, 4'd0})) <<< exponent_b) : '0;
-      slot4 <= 51'(source4) <<< shift;
-    end
+    slot0 <= source0 <<< shift;
+    slot1 <= kind_q ? (WIDTH'(b_dx_dyc) <<< exponent_b) : '0;
+    slot2 <= 64'(source2) <<< shift;
+    slot3 <= kind_q ? (63'($signed({b_dyc, 4'd0})) <<< exponent_b) : '0;
+    slot4 <= 51'(source4) <<< shift;
   end
 
   // Coefficients
   always_ff @(posedge clk) begin
-    if (sum_load) begin
-      k0 <= slot0 + slot1;
-      k1 <= 65'(slot2) + 65'(slot3);
-      k1_triple <= 67'(slot2) + (67'(slot2) <<< 1) + 67'(slot3) + (67'(slot3) <<< 1);
-      k2 <= slot4;
-      k2_triple <= 53'(slot4) + (53'(slot4) <<< 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (partial_load) begin
-      partial_k0 <= k0;
-    end
+    k0 <= slot0 + slot1;
+    k1 <= 65'(slot2) + 65'(slot3);
+    k1_triple <= 67'(slot2) + (67'(slot2) <<< 1) + 67'(slot3) + (67'(slot3) <<< 1);
+    k2 <= slot4;
+    k2_triple <= 53'(slot4) + (53'(slot4) <<< 1);
+    partial_k0 <= k0;
   end
 
   // Lane sums
@@ -142,20 +131,16 @@ module rast_term_lanes (
                         + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 3);
 
     always_ff @(posedge clk) begin
-      if (partial_load) begin
-        partial <= partial_next;
-      end
+      partial <= partial_next;
     end
 
     assign sum = partial_k0 + WIDTH'(partial);
 
     always_ff @(posedge clk) begin
-      if (lane_load) begin
-        lane_field[x] <= sum[FRACTION+17:FRACTION];
-        lane_negative[x] <= sum[WIDTH-1];
-        lane_upper_zero[x] <= ~(|sum[WIDTH-1:FRACTION+18]);
-        lane_upper_ones[x] <= &sum[WIDTH-1:FRACTION+18];
-      end
+      lane_field[x] <= sum[FRACTION+17:FRACTION];
+      lane_negative[x] <= sum[WIDTH-1];
+      lane_upper_zero[x] <= ~(|sum[WIDTH-1:FRACTION+18]);
+      lane_upper_ones[x] <= &sum[WIDTH-1:FRACTION+18];
     end
   end
 
