@@ -1,0 +1,387 @@
+// Tile partition: two pixel rows of the screen tile
+//
+// The tile passes the term bus on through one register and copies the beats
+// it needs from that register into a fill buffer, which moves to the blend
+// buffer when the row terms arrive, so the next splat can fill while the lanes
+// blend this one. LANES lanes blend each splat into the tile's 32 pixels.
+// After the last splat of a screen tile the lanes swap their sum sets, and the
+// finished sums go down the drain bus in the tile's slot, one pixel a cycle.
+module rast_tile
+  import rast_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+  input  logic                         clk_en,
+  input  logic [2:0]                   tile_id,
+
+  input  logic                         term_in_valid,
+  input  logic [1:0]                   term_in_beat,
+  input  logic                         term_in_last,
+  input  logic [TERM_DATA_WIDTH-1:0]   term_in_data,
+  output logic                         term_out_valid,
+  output logic [1:0]                   term_out_beat,
+  output logic                         term_out_last,
+  output logic [TERM_DATA_WIDTH-1:0]   term_out_data,
+
+  input  logic                         drain_in_valid,
+  input  logic [DRAIN_INDEX_WIDTH-1:0] drain_in_index,
+  input  logic [DRAIN_DATA_WIDTH-1:0]  drain_in_data,
+  output logic                         drain_out_valid,
+  output logic [DRAIN_INDEX_WIDTH-1:0] drain_out_index,
+  output logic [DRAIN_DATA_WIDTH-1:0]  drain_out_data,
+
+  input  logic                         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [TILE_CHAINS-1:0]       scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [TILE_CHAINS-1:0]       scan_out
+);
+
+  localparam int SLOT_BITS = $clog2(PIXELS_PER_LANE);
+  localparam int ROW_LANES = LANES / TILE_ROWS;
+  localparam int FRONT_STAGES = 6;
+  localparam int SWAP_DELAY = FRONT_STAGES + 1;
+  localparam int COLOR_WEIGHT_WIDTH = WEIGHT_WIDTH + 8;
+
+  if (!(LANES == 2 || LANES == 4 || LANES == 8)) begin : lanes_must_be_2_4_or_8
+    rast_lane_count_not_supported u_stop ();
+  end
+
+  // Reset and root clock gate
+  logic tile_rst_n;
+  logic reset;
+  logic reset_trail;
+  logic clock_request;
+  logic clk;
+
+  always_ff @(posedge core_clk) begin
+    tile_rst_n <= core_rst_n;
+    reset_trail <= reset;
+    clock_request <= clk_en;
+  end
+
+  assign reset = !tile_rst_n;
+
+  // The gate stays open through reset and the cycle after it, so that the
+  // synchronous reset reaches every gated flop.
+  rast_clock_gate u_clock_gate (
+    .clk       (core_clk),
+    .enable    (clock_request || reset || reset_trail),
+    .scan_en   (scan_en),
+    .gated_clk (clk)
+  );
+
+  assign scan_out = '0;
+
+  // Term register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      term_out_valid <= 1'b0;
+    end else begin
+      term_out_valid <= term_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_out_beat <= term_in_beat;
+    term_out_last <= term_in_last;
+    term_out_data <= term_in_data;
+  end
+
+  // Beat decode
+  logic beat_q;
+  logic beat_b;
+  logic beat_c;
+  logic beat_attributes;
+  logic flag_seen;
+
+  assign beat_q = term_out_valid && term_out_beat == 2'd0;
+  assign beat_b = term_out_valid && term_out_beat == 2'd1;
+  assign beat_c = term_out_valid && term_out_beat == 2'd2;
+  assign beat_attributes = term_out_valid && term_out_beat == 2'd3;
+  assign flag_seen = beat_q && term_out_last;
+
+  // Fill and blend buffers
+  logic [TERM_DATA_WIDTH-1:0] fill_q;
+  logic [TERM_DATA_WIDTH-1:0] fill_b;
+  logic [TERM_DATA_WIDTH-1:0] blend_q;
+  logic [TERM_DATA_WIDTH-1:0] blend_b;
+  logic [TERM_WIDTH-1:0] bus_c [TILE_ROWS];
+  logic [TERM_WIDTH-1:0] blend_c [TILE_ROWS];
+  logic blend_last;
+
+  for (genvar r = 0; r < TILE_ROWS; r++) begin : g_row_term
+    logic [2:0] bus_slot;
+    assign bus_slot = {tile_id[2:1], 1'(r)};
+    assign bus_c[r] = term_out_data[TERM_WIDTH*bus_slot +: TERM_WIDTH];
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_q) begin
+      fill_q <= term_out_data;
+    end
+    if (beat_b) begin
+      fill_b <= term_out_data;
+    end
+    if (beat_c) begin
+      blend_q <= fill_q;
+      blend_b <= fill_b;
+      blend_c <= bus_c;
+      blend_last <= term_out_last;
+    end
+  end
+
+  // Splat attributes, with the weight folded into each colour once per splat
+  logic [ALPHA_WIDTH-1:0] splat_opacity;
+  logic [WEIGHT_WIDTH-1:0] splat_weight;
+  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_red;
+  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_green;
+  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_blue;
+  logic [WEIGHT_WIDTH-1:0] bus_weight;
+
+  assign bus_weight = term_out_data[ATTR_WEIGHT +: WEIGHT_WIDTH];
+
+  always_ff @(posedge clk) begin
+    if (beat_attributes) begin
+      splat_opacity <= term_out_data[ATTR_OPACITY +: ALPHA_WIDTH];
+      splat_weight <= bus_weight;
+      splat_weight_red <= COLOR_WEIGHT_WIDTH'(bus_weight) * COLOR_WEIGHT_WIDTH'(term_out_data[ATTR_RED +: 8]);
+      splat_weight_green <= COLOR_WEIGHT_WIDTH'(bus_weight) * COLOR_WEIGHT_WIDTH'(term_out_data[ATTR_GREEN +: 8]);
+      splat_weight_blue <= COLOR_WEIGHT_WIDTH'(bus_weight) * COLOR_WEIGHT_WIDTH'(term_out_data[ATTR_BLUE +: 8]);
+    end
+  end
+
+  // Splat sequencing: the lanes take a splat's pixels in the PIXELS_PER_LANE
+  // cycles after its row terms, and the control bits follow it down the lanes.
+  logic [SLOT_BITS:0] front_count;
+  logic front_valid;
+  logic exponent_valid;
+  logic [5:1] splat_start;
+  logic [SWAP_DELAY:1] swap_stage;
+
+  assign front_valid = front_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      front_count <= '0;
+      exponent_valid <= 1'b0;
+      splat_start <= '0;
+      swap_stage <= '0;
+    end else begin
+      front_count <= beat_c ? (SLOT_BITS+1)'(PIXELS_PER_LANE) : front_count - (SLOT_BITS+1)'(front_valid);
+      exponent_valid <= front_valid;
+      splat_start <= {splat_start[4:1], beat_c};
+      swap_stage <= {swap_stage[SWAP_DELAY-1:1], front_valid && blend_last};
+    end
+  end
+
+  // Attributes in step with the alpha and addend stages
+  logic [ALPHA_WIDTH-1:0] lane_opacity;
+  logic [WEIGHT_WIDTH-1:0] lane_weight;
+  logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_red;
+  logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_green;
+  logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_blue;
+
+  always_ff @(posedge clk) begin
+    if (splat_start[4]) begin
+      lane_opacity <= splat_opacity;
+    end
+    if (splat_start[5]) begin
+      lane_weight <= splat_weight;
+      lane_weight_red <= splat_weight_red;
+      lane_weight_green <= splat_weight_green;
+      lane_weight_blue <= splat_weight_blue;
+    end
+  end
+
+  // Pixel slot entering the lanes. Slot j of lane l is pixel l * PIXELS_PER_LANE + j,
+  // so each lane works on one row and PIXELS_PER_LANE neighbouring columns.
+  logic [SLOT_BITS-1:0] column_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      column_slot <= '0;
+    end else begin
+      column_slot <= column_slot + 1'b1;
+    end
+  end
+
+  logic [TERM_WIDTH-1:0] column_q [ROW_LANES];
+  logic [TERM_WIDTH-1:0] column_b [ROW_LANES];
+  logic [4:0] row_offset [TILE_ROWS];
+
+  for (genvar m = 0; m < ROW_LANES; m++) begin : g_column
+    logic [3:0] column;
+    assign column = 4'(m * PIXELS_PER_LANE) | 4'(column_slot);
+    assign column_q[m] = blend_q[TERM_WIDTH*column +: TERM_WIDTH];
+    assign column_b[m] = blend_b[TERM_WIDTH*column +: TERM_WIDTH];
+  end
+
+  // Row offset R = 2 (2 tile_id + r) - 15
+  for (genvar r = 0; r < TILE_ROWS; r++) begin : g_row_offset
+    assign row_offset[r] = {tile_id, 1'(r), 1'b0} - 5'd15;
+  end
+
+  // Lanes
+  logic [PIXELS_PER_LANE-1:0] read_position;
+  logic [TRANS_WIDTH-1:0] lane_t [LANES];
+  logic [WSUM_WIDTH-1:0] lane_w [LANES];
+  logic [CSUM_WIDTH-1:0] lane_r [LANES];
+  logic [CSUM_WIDTH-1:0] lane_g [LANES];
+  logic [CSUM_WIDTH-1:0] lane_b [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    rast_lane u_lane (
+      .clk            (clk),
+      .column_q       (column_q[l % ROW_LANES]),
+      .column_b       (column_b[l % ROW_LANES]),
+      .row_c          (blend_c[l / ROW_LANES]),
+      .row_offset     (row_offset[l / ROW_LANES]),
+      .exponent_valid (exponent_valid),
+      .opacity        (lane_opacity),
+      .weight         (lane_weight),
+      .weight_red     (lane_weight_red),
+      .weight_green   (lane_weight_green),
+      .weight_blue    (lane_weight_blue),
+      .clear          (swap_stage[SWAP_DELAY] || reset),
+      .drain_load     (swap_stage[SWAP_DELAY]),
+      .drain_select   (read_position),
+      .drain_t        (lane_t[l]),
+      .drain_w        (lane_w[l]),
+      .drain_r        (lane_r[l]),
+      .drain_g        (lane_g[l]),
+      .drain_b        (lane_b[l])
+    );
+  end
+
+  // Drain slot, counted from beat 0 of the last-flagged splat in the term
+  // register. The read selects are registered three cycles before a word
+  // reaches drain_out.
+  logic [8:0] drain_timer;
+  logic [8:0] slot_offset;
+  logic [8:0] read_count;
+  logic read_now;
+  logic read_done;
+
+  assign slot_offset = 9'(DRAIN_DELAY - 4) + 9'(62 * tile_id[2:1]) + 9'(32 * tile_id[0]);
+  assign read_count = drain_timer - slot_offset;
+  assign read_now = drain_timer >= slot_offset && read_count < 9'(TILE_PIXELS);
+  assign read_done = read_now && read_count == 9'(TILE_PIXELS - 1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_timer <= '0;
+    end else if (flag_seen) begin
+      drain_timer <= 9'd1;
+    end else if (drain_timer != '0) begin
+      drain_timer <= read_done ? '0 : drain_timer + 1'b1;
+    end
+  end
+
+  // Read selects. Slot j sits at position (phase - j) of the drain ring, and the
+  // ring phase runs FRONT_STAGES + 1 behind column_slot.
+  logic read_valid;
+  logic [4:0] read_pixel;
+  logic [LANES-1:0] read_lane;
+  logic [SLOT_BITS-1:0] position_next;
+
+  assign position_next = column_slot - SLOT_BITS'(FRONT_STAGES) - read_count[SLOT_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pixel <= read_count[4:0];
+    read_lane <= LANES'(1) << read_count[4:SLOT_BITS];
+    read_position <= PIXELS_PER_LANE'(1) << position_next;
+  end
+
+  // Lane select
+  logic [TRANS_WIDTH-1:0] select_t;
+  logic [WSUM_WIDTH-1:0] select_w;
+  logic [CSUM_WIDTH-1:0] select_r;
+  logic [CSUM_WIDTH-1:0] select_g;
+  logic [CSUM_WIDTH-1:0] select_b;
+
+  always_comb begin
+    select_t = '0;
+    select_w = '0;
+    select_r = '0;
+    select_g = '0;
+    select_b = '0;
+    for (int l = 0; l < LANES; l++) begin
+      select_t = select_t | (lane_t[l] & {TRANS_WIDTH{read_lane[l]}});
+      select_w = select_w | (lane_w[l] & {WSUM_WIDTH{read_lane[l]}});
+      select_r = select_r | (lane_r[l] & {CSUM_WIDTH{read_lane[l]}});
+      select_g = select_g | (lane_g[l] & {CSUM_WIDTH{read_lane[l]}});
+      select_b = select_b | (lane_b[l] & {CSUM_WIDTH{read_lane[l]}});
+    end
+  end
+
+  logic word_valid;
+  logic [4:0] word_pixel;
+  logic [TRANS_WIDTH-1:0] word_t;
+  logic [WSUM_WIDTH-1:0] word_w;
+  logic [CSUM_WIDTH-1:0] word_r;
+  logic [CSUM_WIDTH-1:0] word_g;
+  logic [CSUM_WIDTH-1:0] word_b;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_pixel <= read_pixel;
+    word_t <= select_t;
+    word_w <= select_w;
+    word_r <= select_r;
+    word_g <= select_g;
+    word_b <= select_b;
+  end
+
+  // Common shift: the smallest s for which W >> s fits the word
+  logic [3:0] word_shift;
+  logic [DRAIN_DATA_WIDTH-1:0] word_data;
+
+  always_comb begin
+    word_shift = 4'd0;
+    for (int m = 0; m < WSUM_WIDTH - WORD_WSUM_WIDTH; m++) begin
+      if (word_w[WORD_WSUM_WIDTH + m]) begin
+        word_shift = 4'(m + 1);
+      end
+    end
+  end
+
+  assign word_data = {
+    WORD_CSUM_WIDTH'(word_b >> word_shift),
+    WORD_CSUM_WIDTH'(word_g >> word_shift),
+    WORD_CSUM_WIDTH'(word_r >> word_shift),
+    WORD_WSUM_WIDTH'(word_w >> word_shift),
+    word_t
+  };
+
+  // Drain register: this tile's words in its slot, the bus from the north
+  // otherwise
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_out_valid <= 1'b0;
+    end else begin
+      drain_out_valid <= word_valid || drain_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_out_index <= word_valid ? {tile_id, word_pixel} : drain_in_index;
+    drain_out_data <= word_valid ? word_data : drain_in_data;
+  end
+
+endmodule
