@@ -2,7 +2,7 @@
 // background of its screen tile: each colour byte is the rounded quotient of
 // Cd (65536 - T) + bg T Wd by Wd 65536, and alpha is the rounded quotient of
 // 255 (65536 - T) + bg_a T by 65536. Four stages form the numerators from
-// small products, then a radix-4 restoring divider per channel yields five
+// products of four-bit slices, then a radix-4 restoring divider per channel yields five
 // quotient digits, two bits below the integer part, and the last stage rounds
 // to nearest even.
 module rast_resolve
@@ -84,12 +84,13 @@ module rast_resolve
   assign colour[1] = word[WORD_G_LSB +: WORD_CSUM_WIDTH];
   assign colour[2] = word[WORD_B_LSB +: WORD_CSUM_WIDTH];
 
-  // Stage 1: partial products of T Wd, Cd (65536 - T) and (255 - bg_a) T
+  // Stage 1: partial products of T Wd, Cd (65536 - T) and (255 - bg_a) T,
+  // each against four bits of T or bg_a
   logic                              part_valid;
   logic                              part_buffer;
-  logic [1:0][26:0]                  part_tw;
-  logic [CHANNELS-1:0][3:0][22:0]    part_colour;
-  logic [23:0]                       part_alpha;
+  logic [3:0][25:0]                  part_tw;
+  logic [CHANNELS-1:0][3:0][33:0]    part_colour;
+  logic [1:0][19:0]                  part_alpha;
   logic [WORD_WSUM_WIDTH-1:0]        part_divisor;
   logic [23:0]                       part_background;
   logic [7:0]                        alpha_complement;
@@ -104,19 +105,22 @@ module rast_resolve
     end
   end
 
-  // 65536 - T is ~T + 1: the missing Cd goes into the two low partial
-  // products, which have room for it.
+  // 65536 - T is ~T + 1: the missing Cd goes into the lowest partial product,
+  // which has room for it.
   always_ff @(posedge clk) begin
     part_buffer <= word_buffer;
-    part_tw[0] <= transmittance * weight[10:0];
-    part_tw[1] <= transmittance * weight[21:11];
-    for (int k = 0; k < CHANNELS; k++) begin
-      part_colour[k][0] <= colour[k][14:0] * inverse[7:0] + 23'(colour[k][14:0]);
-      part_colour[k][1] <= colour[k][14:0] * inverse[15:8];
-      part_colour[k][2] <= colour[k][29:15] * inverse[7:0] + 23'(colour[k][29:15]);
-      part_colour[k][3] <= colour[k][29:15] * inverse[15:8];
+    for (int n = 0; n < 4; n++) begin
+      part_tw[n] <= weight * transmittance[4*n +: 4];
     end
-    part_alpha <= alpha_complement * transmittance;
+    for (int k = 0; k < CHANNELS; k++) begin
+      part_colour[k][0] <= colour[k] * inverse[3:0] + 34'(colour[k]);
+      for (int n = 1; n < 4; n++) begin
+        part_colour[k][n] <= colour[k] * inverse[4*n +: 4];
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      part_alpha[n] <= transmittance * alpha_complement[4*n +: 4];
+    end
     part_divisor <= weight;
     part_background <= word_background[23:0];
   end
@@ -133,7 +137,7 @@ module rast_resolve
   logic [7:0]                                    alpha_floor;
   logic                                          alpha_up;
 
-  assign alpha_numerator = 24'hFF0000 - part_alpha;
+  assign alpha_numerator = 24'hFF0000 - {part_alpha[1], 4'd0} - 24'(part_alpha[0]);
   assign alpha_floor = alpha_numerator[23:16];
   assign alpha_up = alpha_numerator[15] & ((|alpha_numerator[14:0]) | alpha_floor[0]);
 
@@ -147,20 +151,21 @@ module rast_resolve
 
   always_ff @(posedge clk) begin
     product_buffer <= part_buffer;
-    product_tw <= {part_tw[1], 11'd0} + 38'(part_tw[0]);
+    product_tw <= {part_tw[3], 12'd0} + {4'd0, part_tw[2], 8'd0} + {8'd0, part_tw[1], 4'd0} + 38'(part_tw[0]);
     for (int k = 0; k < CHANNELS; k++) begin
-      product_colour[k] <= {part_colour[k][3], 23'd0} + {8'd0, part_colour[k][2], 15'd0} + {15'd0, part_colour[k][1], 8'd0} + 46'(part_colour[k][0]);
+      product_colour[k] <= {part_colour[k][3], 12'd0} + {4'd0, part_colour[k][2], 8'd0} + {8'd0, part_colour[k][1], 4'd0} + 46'(part_colour[k][0]);
     end
     product_alpha <= alpha_floor + {7'd0, alpha_up};
     product_divisor <= part_divisor;
     product_background <= part_background;
   end
 
-  // Stage 3: bg T Wd in three parts, and three times Wd for the divider
+  // Stage 3: bg T Wd against four bits of bg at a time, and three times Wd
+  // for the divider
   logic                                          blend_valid;
   logic                                          blend_buffer;
   logic [CHANNELS-1:0][45:0]                     blend_colour;
-  logic [CHANNELS-1:0][2:0][20:0]                blend_background;
+  logic [CHANNELS-1:0][1:0][41:0]                blend_background;
   logic [7:0]                                    blend_alpha;
   logic [WORD_WSUM_WIDTH-1:0]                    blend_divisor;
   logic [WORD_WSUM_WIDTH+1:0]                    blend_triple;
@@ -177,9 +182,9 @@ module rast_resolve
     blend_buffer <= product_buffer;
     blend_colour <= product_colour;
     for (int k = 0; k < CHANNELS; k++) begin
-      blend_background[k][0] <= product_background[8*k +: 8] * product_tw[12:0];
-      blend_background[k][1] <= product_background[8*k +: 8] * product_tw[25:13];
-      blend_background[k][2] <= product_background[8*k +: 8] * product_tw[37:26];
+      for (int n = 0; n < 2; n++) begin
+        blend_background[k][n] <= product_tw * product_background[8*k + 4*n +: 4];
+      end
     end
     blend_alpha <= product_alpha;
     blend_divisor <= product_divisor;
@@ -205,7 +210,7 @@ module rast_resolve
   always_ff @(posedge clk) begin
     sum_buffer <= blend_buffer;
     for (int k = 0; k < CHANNELS; k++) begin
-      sum_colour[k] <= 47'(blend_colour[k]) + {blend_background[k][2], 26'd0} + {13'd0, blend_background[k][1], 13'd0} + 47'(blend_background[k][0]);
+      sum_colour[k] <= 47'(blend_colour[k]) + {1'b0, blend_background[k][1], 4'd0} + 47'(blend_background[k][0]);
     end
     sum_alpha <= blend_alpha;
     sum_divisor <= blend_divisor;

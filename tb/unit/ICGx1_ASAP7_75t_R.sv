@@ -8,9 +8,9 @@ module ICGx1_ASAP7_75t_R (
 
   logic open_latch;
 
-  always_latch begin
+  always @(CLK or ENA or SE) begin
     if (!CLK) begin
-      open_latch = ENA | SE;
+      open_latch <= ENA | SE;
     end
   end
 
