@@ -7,6 +7,8 @@ module rast_regs_tb;
   localparam int APB_HALF = 2500;
   localparam int CORE_RESET_CYCLES = 48;
   localparam int APB_RESET_CYCLES = 8;
+  localparam int SHORT_CORE_RESET = 20;
+  localparam int SHORT_APB_RESET = 2;
   localparam int TIMEOUT_CYCLES = 40;
 
   logic core_clk = 1'b0;
@@ -185,16 +187,16 @@ module rast_regs_tb;
     end
   endtask
 
-  task automatic core_reset_pulse();
+  task automatic core_reset_pulse(int length);
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+    repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
   endtask
 
   // Core reset at every core cycle offset of a write transfer; the write is
   // either refused or cleared by the reset, and never performed after it.
-  task automatic core_reset_sweep();
+  task automatic core_reset_sweep(int length);
     logic [31:0] ignored;
     bit error;
     for (int offset = 0; offset < 80; offset++) begin
@@ -203,7 +205,7 @@ module rast_regs_tb;
         apb_access(1'b1, 12'h00C, 32'hA5A5_0000 | offset, 4'hF, ignored, error);
         begin
           repeat (offset) @(negedge core_clk);
-          core_reset_pulse();
+          core_reset_pulse(length);
         end
       join
       if (!core_rst_n) begin
@@ -231,7 +233,7 @@ module rast_regs_tb;
   endtask
 
   // APB reset at each cycle of a write; the register ends whole old or whole new
-  task automatic apb_reset_sweep();
+  task automatic apb_reset_sweep(int length);
     logic [31:0] ignored;
     logic [31:0] data;
     bit error;
@@ -255,7 +257,7 @@ module rast_regs_tb;
         disable transfer;
         psel = 1'b0;
         penable = 1'b0;
-        repeat (APB_RESET_CYCLES) @(negedge apb_clk);
+        repeat (length) @(negedge apb_clk);
         apb_rst_n = 1'b1;
         apb_access(1'b0, 12'h00C, '0, '0, data, error);
         if (error || (data !== 32'h1111_1111 && data !== 32'h2222_2222)) begin
@@ -380,11 +382,15 @@ module rast_regs_tb;
     end
 
     // Resets
-    core_reset_pulse();
+    core_reset_pulse(CORE_RESET_CYCLES);
     check_reset_values();
-    core_reset_sweep();
+    core_reset_sweep(CORE_RESET_CYCLES);
     access_in_core_reset();
-    apb_reset_sweep();
+    apb_reset_sweep(APB_RESET_CYCLES);
+
+    // The shortest resets the block itself needs
+    core_reset_sweep(SHORT_CORE_RESET);
+    apb_reset_sweep(SHORT_APB_RESET);
 
     $display("rast_regs_tb: %0d errors", errors);
     if (errors != 0) begin
