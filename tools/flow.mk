@@ -8,7 +8,7 @@ ROUTER_TOOL := laypnr
 # run_synth: tools/synth.tcl on the level's RTL
 define run_synth
 mkdir -p $(BUILD)/logs
-RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" SDC=$(SDC) \
+RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" KEEP_MODULES="$(KEEP_MODULES)" SDC=$(SDC) \
   $(SYNTH_TOOL) --run-record $(BUILD)/logs/synth.record.json tools/synth.tcl \
   > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
 grep -E '^Warning|^Error|FLOW-04[0-2]' $(BUILD)/logs/synth.log || true

@@ -1,5 +1,5 @@
 # gatesyn script for one level: reads LEVEL, BUILD, THREADS, RTL_FILES,
-# BLACKBOXES and SDC from the environment
+# BLACKBOXES, KEEP_MODULES and SDC from the environment
 source flow/platform.tcl
 
 set level $::env(LEVEL)
@@ -24,6 +24,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Kept modules give their cells a path name, which the floorplan finds
+if {$::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(KEEP_MODULES)
+}
+
 foreach module $::env(BLACKBOXES) {
   read_rtl -blackbox $module
 }
@@ -34,7 +39,7 @@ synthesize
 report_results
 report_checks -path_count 5 > $build/synth_timing.rpt
 report_cell_usage -flat > $build/synth_usage.rpt
-write_netlist $build/synth.v
+write_netlist -flat -paths $build/synth.v
 
 # Cell count: totals, flops and the share of each flavour
 set counts [dict create cells 0 flops 0 L 0 R 0 SL 0 macros 0]
