@@ -15,6 +15,7 @@ include tools/flow.mk
 
 RTL_FILES ?= $(RTL_FILES_$(LEVEL))
 BLACKBOXES ?= $(BLACKBOXES_$(LEVEL))
+KEEP_MODULES ?= $(KEEP_MODULES_$(LEVEL))
 SDC ?= constraints/$(LEVEL).func.sdc
 STAMPS := $(BUILD)/stamps
 
@@ -42,25 +43,26 @@ top-place:
 rtl-files:
 	@echo $(RTL_FILES)
 
-# Stamps hold a hash of each stage's inputs and change only with them
+# Stamps hold a hash of each stage's inputs and change only with them. Each
+# follows the previous checkpoint, so that one is made first.
 $(STAMPS)/synth: FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(BLACKBOXES)" $(RTL_FILES) $(SDC) \
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(BLACKBOXES) $(KEEP_MODULES)" $(RTL_FILES) $(SDC) \
 	  tools/synth.tcl tools/flow.mk flow/platform.tcl \
 	  $(if $(filter rast_top,$(LEVEL)),$(wildcard build/rast_tile/views/rast_tile_ss.lib))
 
-$(STAMPS)/floorplan: FORCE
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/synth.v $(COMMON) flow/floorplan.tcl \
 	  flow/scan_swap.tcl $(wildcard flow/$(LEVEL)/floorplan.tcl)
 
-$(STAMPS)/pdn: FORCE
+$(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl \
 	  $(wildcard flow/$(LEVEL)/pdn.tcl)
 
-$(STAMPS)/place: FORCE
+$(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/2_pdn.odb $(COMMON) flow/place.tcl \
 	  flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/place.tcl)
 
-$(STAMPS)/views: FORCE
+$(STAMPS)/views: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/3_place.odb $(COMMON) flow/views.tcl
 
 # Stages
@@ -87,10 +89,14 @@ $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_ss.lib $(BUILD)/views/$(LEVE
 check-floorplan: $(BUILD)/2_pdn.def
 	DEF=$< openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
+# The tile's picture colours the term buffers and each lane; the eighth
+# lane takes the buffers' colour again at the far edge
 IMAGE_STAGE ?= 3_place
 IMAGE ?= $(BUILD)/$(IMAGE_STAGE).png
+HIGHLIGHT_rast_tile := {fill_* blend_* term_out_*} $(foreach lane,0 1 2 3 4 5 6 7,g_lane*$(lane)*.u_lane*)
+HIGHLIGHT ?= $(HIGHLIGHT_$(LEVEL))
 image: $(BUILD)/$(IMAGE_STAGE).def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(IMAGE) \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(IMAGE) HIGHLIGHT="$(HIGHLIGHT)" \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1
 	@test -s $(IMAGE) && echo "wrote $(IMAGE)"
 

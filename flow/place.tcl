@@ -3,9 +3,10 @@ set input $::env(BUILD)/2_pdn.odb
 source flow/common.tcl
 
 # Density, layers, chains and guides of the level
+set global_placement_args {}
 source flow/$level/place.tcl
 
-global_placement -density $place_density
+global_placement -density $place_density {*}$global_placement_args
 
 if {[info exists scan_chain_count]} {
   source flow/scan_stitch.tcl
