@@ -28,7 +28,7 @@ module rast_lane
   // Swap and drain
   input  logic                             clear,
   input  logic                             drain_load,
-  input  logic        [PIXELS_PER_LANE-1:0] drain_select,
+  input  logic        [PIXELS_PER_LANE-1:0] drain_position,
   output logic        [TRANS_WIDTH-1:0]    drain_t,
   output logic        [WSUM_WIDTH-1:0]     drain_w,
   output logic        [CSUM_WIDTH-1:0]     drain_r,
@@ -40,25 +40,24 @@ module rast_lane
   localparam int ADDEND_WIDTH = ALPHA_WIDTH + WEIGHT_WIDTH;
   localparam int COLOR_ADDEND_WIDTH = ALPHA_WIDTH + WEIGHT_WIDTH + 8;
 
-  // Row and column terms
-  logic signed [19:0] term_sum;
-  logic signed [21:0] cross_term;
-
-  always_ff @(posedge clk) begin
-    term_sum <= 20'(column_q) + $signed({2'b00, row_c});
-    cross_term <= 22'(column_b) * 22'(row_offset);
-  end
-
-  // Exponent, skip and clamp
-  logic signed [21:0] exponent_sum;
+  // Exponent, skip and clamp. The sum is formed at twice its value so that
+  // floor(B R / 2) needs no rounding step.
+  logic signed [4:0] offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [22:0] exponent_twice;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0] exponent;
   logic exponent_skip;
 
-  assign exponent_sum = 22'(term_sum) + (cross_term >>> 1);
+  always_ff @(posedge clk) begin
+    offset <= row_offset;
+  end
+
+  assign exponent_twice = (23'(column_q) <<< 1) + $signed({4'b0000, row_c, 1'b0}) + 23'(column_b) * 23'(offset);
 
   always_ff @(posedge clk) begin
-    exponent <= exponent_sum[21] ? 13'd0 : exponent_sum[12:0];
-    exponent_skip <= !exponent_valid || (!exponent_sum[21] && exponent_sum[20:13] != 8'd0);
+    exponent <= exponent_twice[22] ? 13'd0 : exponent_twice[13:1];
+    exponent_skip <= !exponent_valid || (!exponent_twice[22] && exponent_twice[21:14] != 8'd0);
   end
 
   // Exp2 table lookup
@@ -96,11 +95,21 @@ module rast_lane
     coverage <= table_skip ? 17'd0 : interpolated >> table_shift;
   end
 
-  // Alpha
+  // Alpha, with a copy for each colour product to keep the fan-out of each
+  // register low enough for the next stage
   logic [ALPHA_WIDTH-1:0] alpha;
+  logic [ALPHA_WIDTH-1:0] alpha_red;
+  logic [ALPHA_WIDTH-1:0] alpha_green;
+  logic [ALPHA_WIDTH-1:0] alpha_blue;
+  logic [ALPHA_WIDTH-1:0] alpha_next;
+
+  assign alpha_next = ALPHA_WIDTH'((25'(coverage) * 25'(opacity)) >> 16);
 
   always_ff @(posedge clk) begin
-    alpha <= ALPHA_WIDTH'((25'(coverage) * 25'(opacity)) >> 16);
+    alpha <= alpha_next;
+    alpha_red <= alpha_next;
+    alpha_green <= alpha_next;
+    alpha_blue <= alpha_next;
   end
 
   // Weighted addends
@@ -112,9 +121,9 @@ module rast_lane
 
   always_ff @(posedge clk) begin
     addend_w <= ADDEND_WIDTH'(alpha) * ADDEND_WIDTH'(weight);
-    addend_r <= COLOR_ADDEND_WIDTH'(alpha) * COLOR_ADDEND_WIDTH'(weight_red);
-    addend_g <= COLOR_ADDEND_WIDTH'(alpha) * COLOR_ADDEND_WIDTH'(weight_green);
-    addend_b <= COLOR_ADDEND_WIDTH'(alpha) * COLOR_ADDEND_WIDTH'(weight_blue);
+    addend_r <= COLOR_ADDEND_WIDTH'(alpha_red) * COLOR_ADDEND_WIDTH'(weight_red);
+    addend_g <= COLOR_ADDEND_WIDTH'(alpha_green) * COLOR_ADDEND_WIDTH'(weight_green);
+    addend_b <= COLOR_ADDEND_WIDTH'(alpha_blue) * COLOR_ADDEND_WIDTH'(weight_blue);
     transmit <= 9'd256 - {1'b0, alpha};
   end
 
@@ -123,11 +132,14 @@ module rast_lane
   logic [CSUM_WIDTH-1:0] ring_r [PIXELS_PER_LANE];
   logic [CSUM_WIDTH-1:0] ring_g [PIXELS_PER_LANE];
   logic [CSUM_WIDTH-1:0] ring_b [PIXELS_PER_LANE];
-  logic [TRANS_WIDTH-1:0] ring_t [PIXELS_PER_LANE];
+  logic [TRANS_WIDTH-1:0] ring_t [1:LAST];
 
-  // Update stage, reading the last position and writing the first
+  // Update stage, reading the last position and writing the first. T leaves
+  // it as two partial products, which the swap stage adds.
   logic [WSUM_WIDTH:0] weight_total;
   logic weight_full;
+  logic [TRANS_WIDTH:0] trans_high;
+  logic [ALPHA_WIDTH:0] trans_low;
 
   assign weight_total = {1'b0, ring_w[LAST]} + (WSUM_WIDTH+1)'(addend_w);
   assign weight_full = weight_total[WSUM_WIDTH];
@@ -137,17 +149,22 @@ module rast_lane
     ring_r[0] <= weight_full ? ring_r[LAST] : ring_r[LAST] + CSUM_WIDTH'(addend_r);
     ring_g[0] <= weight_full ? ring_g[LAST] : ring_g[LAST] + CSUM_WIDTH'(addend_g);
     ring_b[0] <= weight_full ? ring_b[LAST] : ring_b[LAST] + CSUM_WIDTH'(addend_b);
-    ring_t[0] <= TRANS_WIDTH'((25'(ring_t[LAST]) * 25'(transmit)) >> 8);
+    trans_high <= 17'(ring_t[LAST][15:8]) * 17'(transmit);
+    trans_low <= 9'((17'(ring_t[LAST][7:0]) * 17'(transmit)) >> 8);
   end
 
   // Swap stage: a cleared pixel restarts from the start values, and in reset
   // this clears the whole ring within one turn.
+  logic [TRANS_WIDTH-1:0] trans_next;
+
+  assign trans_next = TRANS_WIDTH'(trans_high + 17'(trans_low));
+
   always_ff @(posedge clk) begin
     ring_w[1] <= clear ? '0 : ring_w[0];
     ring_r[1] <= clear ? '0 : ring_r[0];
     ring_g[1] <= clear ? '0 : ring_g[0];
     ring_b[1] <= clear ? '0 : ring_b[0];
-    ring_t[1] <= clear ? TRANS_ONE : ring_t[0];
+    ring_t[1] <= clear ? TRANS_ONE : trans_next;
   end
 
   always_ff @(posedge clk) begin
@@ -177,7 +194,7 @@ module rast_lane
     full_r[1] <= drain_load ? ring_r[0] : full_r[0];
     full_g[1] <= drain_load ? ring_g[0] : full_g[0];
     full_b[1] <= drain_load ? ring_b[0] : full_b[0];
-    full_t[1] <= drain_load ? ring_t[0] : full_t[0];
+    full_t[1] <= drain_load ? trans_next : full_t[0];
     for (int p = 2; p < PIXELS_PER_LANE; p++) begin
       full_w[p] <= full_w[p-1];
       full_r[p] <= full_r[p-1];
@@ -188,6 +205,12 @@ module rast_lane
   end
 
   // Drain read
+  logic [PIXELS_PER_LANE-1:0] drain_select;
+
+  always_ff @(posedge clk) begin
+    drain_select <= drain_position;
+  end
+
   always_comb begin
     drain_w = '0;
     drain_r = '0;

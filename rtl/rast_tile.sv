@@ -73,6 +73,15 @@ module rast_tile
 
   assign scan_out = '0;
 
+  // Tile position, registered so that no path starts at the tied pins
+  logic [2:0] tile_number;
+  logic [8:0] slot_offset;
+
+  always_ff @(posedge clk) begin
+    tile_number <= tile_id;
+    slot_offset <= 9'(DRAIN_DELAY - 4) + 9'(62 * tile_id[2:1]) + 9'(32 * tile_id[0]);
+  end
+
   // Term register
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -112,7 +121,7 @@ module rast_tile
 
   for (genvar r = 0; r < TILE_ROWS; r++) begin : g_row_term
     logic [2:0] bus_slot;
-    assign bus_slot = {tile_id[2:1], 1'(r)};
+    assign bus_slot = {tile_number[2:1], 1'(r)};
     assign bus_c[r] = term_out_data[TERM_WIDTH*bus_slot +: TERM_WIDTH];
   end
 
@@ -131,23 +140,20 @@ module rast_tile
     end
   end
 
-  // Splat attributes, with the weight folded into each colour once per splat
+  // Splat attributes
   logic [ALPHA_WIDTH-1:0] splat_opacity;
   logic [WEIGHT_WIDTH-1:0] splat_weight;
-  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_red;
-  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_green;
-  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_blue;
-  logic [WEIGHT_WIDTH-1:0] bus_weight;
-
-  assign bus_weight = term_out_data[ATTR_WEIGHT +: WEIGHT_WIDTH];
+  logic [7:0] splat_red;
+  logic [7:0] splat_green;
+  logic [7:0] splat_blue;
 
   always_ff @(posedge clk) begin
     if (beat_attributes) begin
       splat_opacity <= term_out_data[ATTR_OPACITY +: ALPHA_WIDTH];
-      splat_weight <= bus_weight;
-      splat_weight_red <= COLOR_WEIGHT_WIDTH'(bus_weight) * COLOR_WEIGHT_WIDTH'(term_out_data[ATTR_RED +: 8]);
-      splat_weight_green <= COLOR_WEIGHT_WIDTH'(bus_weight) * COLOR_WEIGHT_WIDTH'(term_out_data[ATTR_GREEN +: 8]);
-      splat_weight_blue <= COLOR_WEIGHT_WIDTH'(bus_weight) * COLOR_WEIGHT_WIDTH'(term_out_data[ATTR_BLUE +: 8]);
+      splat_weight <= term_out_data[ATTR_WEIGHT +: WEIGHT_WIDTH];
+      splat_red <= term_out_data[ATTR_RED +: 8];
+      splat_green <= term_out_data[ATTR_GREEN +: 8];
+      splat_blue <= term_out_data[ATTR_BLUE +: 8];
     end
   end
 
@@ -175,7 +181,8 @@ module rast_tile
     end
   end
 
-  // Attributes in step with the alpha and addend stages
+  // Attributes in step with the alpha and addend stages, with the weight
+  // folded into each colour once per splat
   logic [ALPHA_WIDTH-1:0] lane_opacity;
   logic [WEIGHT_WIDTH-1:0] lane_weight;
   logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_red;
@@ -188,9 +195,9 @@ module rast_tile
     end
     if (splat_start[5]) begin
       lane_weight <= splat_weight;
-      lane_weight_red <= splat_weight_red;
-      lane_weight_green <= splat_weight_green;
-      lane_weight_blue <= splat_weight_blue;
+      lane_weight_red <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_red);
+      lane_weight_green <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_green);
+      lane_weight_blue <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_blue);
     end
   end
 
@@ -206,20 +213,34 @@ module rast_tile
     end
   end
 
+  // Column and row terms of the pixels entering the lanes
   logic [TERM_WIDTH-1:0] column_q [ROW_LANES];
   logic [TERM_WIDTH-1:0] column_b [ROW_LANES];
+  logic [TERM_WIDTH-1:0] row_c [TILE_ROWS];
   logic [4:0] row_offset [TILE_ROWS];
 
   for (genvar m = 0; m < ROW_LANES; m++) begin : g_column
-    logic [3:0] column;
-    assign column = 4'(m * PIXELS_PER_LANE) | 4'(column_slot);
-    assign column_q[m] = blend_q[TERM_WIDTH*column +: TERM_WIDTH];
-    assign column_b[m] = blend_b[TERM_WIDTH*column +: TERM_WIDTH];
+    logic [TERM_WIDTH-1:0] slot_q [PIXELS_PER_LANE];
+    logic [TERM_WIDTH-1:0] slot_b [PIXELS_PER_LANE];
+
+    for (genvar j = 0; j < PIXELS_PER_LANE; j++) begin : g_slot
+      assign slot_q[j] = blend_q[TERM_WIDTH*(m*PIXELS_PER_LANE + j) +: TERM_WIDTH];
+      assign slot_b[j] = blend_b[TERM_WIDTH*(m*PIXELS_PER_LANE + j) +: TERM_WIDTH];
+    end
+
+    always_ff @(posedge clk) begin
+      column_q[m] <= slot_q[column_slot];
+      column_b[m] <= slot_b[column_slot];
+    end
   end
 
-  // Row offset R = 2 (2 tile_id + r) - 15
-  for (genvar r = 0; r < TILE_ROWS; r++) begin : g_row_offset
-    assign row_offset[r] = {tile_id, 1'(r), 1'b0} - 5'd15;
+  // Row terms, and the row offset R = 2 (2 tile_id + r) - 15
+  for (genvar r = 0; r < TILE_ROWS; r++) begin : g_row
+    always_ff @(posedge clk) begin
+      row_c[r] <= blend_c[r];
+    end
+
+    assign row_offset[r] = {tile_number, 1'(r), 1'b0} - 5'd15;
   end
 
   // Lanes
@@ -235,7 +256,7 @@ module rast_tile
       .clk            (clk),
       .column_q       (column_q[l % ROW_LANES]),
       .column_b       (column_b[l % ROW_LANES]),
-      .row_c          (blend_c[l / ROW_LANES]),
+      .row_c          (row_c[l / ROW_LANES]),
       .row_offset     (row_offset[l / ROW_LANES]),
       .exponent_valid (exponent_valid),
       .opacity        (lane_opacity),
@@ -245,7 +266,7 @@ module rast_tile
       .weight_blue    (lane_weight_blue),
       .clear          (swap_stage[SWAP_DELAY] || reset),
       .drain_load     (swap_stage[SWAP_DELAY]),
-      .drain_select   (read_position),
+      .drain_position (read_position),
       .drain_t        (lane_t[l]),
       .drain_w        (lane_w[l]),
       .drain_r        (lane_r[l]),
@@ -258,12 +279,10 @@ module rast_tile
   // register. The read selects are registered three cycles before a word
   // reaches drain_out.
   logic [8:0] drain_timer;
-  logic [8:0] slot_offset;
   logic [8:0] read_count;
   logic read_now;
   logic read_done;
 
-  assign slot_offset = 9'(DRAIN_DELAY - 4) + 9'(62 * tile_id[2:1]) + 9'(32 * tile_id[0]);
   assign read_count = drain_timer - slot_offset;
   assign read_now = drain_timer >= slot_offset && read_count < 9'(TILE_PIXELS);
   assign read_done = read_now && read_count == 9'(TILE_PIXELS - 1);
@@ -286,6 +305,7 @@ module rast_tile
   logic [SLOT_BITS-1:0] position_next;
 
   assign position_next = column_slot - SLOT_BITS'(FRONT_STAGES) - read_count[SLOT_BITS-1:0];
+  assign read_position = PIXELS_PER_LANE'(1) << position_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -298,7 +318,6 @@ module rast_tile
   always_ff @(posedge clk) begin
     read_pixel <= read_count[4:0];
     read_lane <= LANES'(1) << read_count[4:SLOT_BITS];
-    read_position <= PIXELS_PER_LANE'(1) << position_next;
   end
 
   // Lane select
@@ -380,7 +399,7 @@ module rast_tile
   end
 
   always_ff @(posedge clk) begin
-    drain_out_index <= word_valid ? {tile_id, word_pixel} : drain_in_index;
+    drain_out_index <= word_valid ? {tile_number, word_pixel} : drain_in_index;
     drain_out_data <= word_valid ? word_data : drain_in_data;
   end
 
