@@ -24,6 +24,9 @@ module rast_lane
   input  logic        [WEIGHT_WIDTH+7:0]     weight_red,
   input  logic        [WEIGHT_WIDTH+7:0]     weight_green,
   input  logic        [WEIGHT_WIDTH+7:0]     weight_blue,
+  input  logic        [WEIGHT_WIDTH+9:0]     weight_red_triple,
+  input  logic        [WEIGHT_WIDTH+9:0]     weight_green_triple,
+  input  logic        [WEIGHT_WIDTH+9:0]     weight_blue_triple,
 
   // Swap and drain
   input  logic                             clear,
@@ -112,7 +115,27 @@ module rast_lane
     alpha_blue <= alpha_next;
   end
 
-  // Weighted addends
+  // Weighted addends. Each colour product takes alpha two bits at a time and
+  // selects one, two or three times the weighted colour, which is faster than
+  // a full multiplier from a register with this fan-out.
+  function automatic logic [COLOR_ADDEND_WIDTH-1:0] alpha_times(
+    input logic [ALPHA_WIDTH-1:0]    factor,
+    input logic [WEIGHT_WIDTH+7:0]   single,
+    input logic [WEIGHT_WIDTH+9:0]   triple
+  );
+    logic [WEIGHT_WIDTH+9:0] part [ALPHA_WIDTH/2];
+    for (int i = 0; i < ALPHA_WIDTH / 2; i++) begin
+      case (factor[2*i +: 2])
+        2'd1: part[i] = {2'b00, single};
+        2'd2: part[i] = {1'b0, single, 1'b0};
+        2'd3: part[i] = triple;
+        default: part[i] = '0;
+      endcase
+    end
+    return COLOR_ADDEND_WIDTH'(part[0]) + (COLOR_ADDEND_WIDTH'(part[1]) << 2)
+         + (COLOR_ADDEND_WIDTH'(part[2]) << 4) + (COLOR_ADDEND_WIDTH'(part[3]) << 6);
+  endfunction
+
   logic [ADDEND_WIDTH-1:0] addend_w;
   logic [COLOR_ADDEND_WIDTH-1:0] addend_r;
   logic [COLOR_ADDEND_WIDTH-1:0] addend_g;
@@ -121,9 +144,9 @@ module rast_lane
 
   always_ff @(posedge clk) begin
     addend_w <= ADDEND_WIDTH'(alpha) * ADDEND_WIDTH'(weight);
-    addend_r <= COLOR_ADDEND_WIDTH'(alpha_red) * COLOR_ADDEND_WIDTH'(weight_red);
-    addend_g <= COLOR_ADDEND_WIDTH'(alpha_green) * COLOR_ADDEND_WIDTH'(weight_green);
-    addend_b <= COLOR_ADDEND_WIDTH'(alpha_blue) * COLOR_ADDEND_WIDTH'(weight_blue);
+    addend_r <= alpha_times(alpha_red, weight_red, weight_red_triple);
+    addend_g <= alpha_times(alpha_green, weight_green, weight_green_triple);
+    addend_b <= alpha_times(alpha_blue, weight_blue, weight_blue_triple);
     transmit <= 9'd256 - {1'b0, alpha};
   end
 

@@ -42,6 +42,7 @@ module rast_tile
   localparam int FRONT_STAGES = 6;
   localparam int SWAP_DELAY = FRONT_STAGES + 1;
   localparam int COLOR_WEIGHT_WIDTH = WEIGHT_WIDTH + 8;
+  localparam int COLOR_TRIPLE_WIDTH = WEIGHT_WIDTH + 10;
 
   if (!(LANES == 2 || LANES == 4 || LANES == 8)) begin : lanes_must_be_2_4_or_8
     rast_lane_count_not_supported u_stop ();
@@ -146,6 +147,9 @@ module rast_tile
   logic [7:0] splat_red;
   logic [7:0] splat_green;
   logic [7:0] splat_blue;
+  logic [9:0] splat_red_triple;
+  logic [9:0] splat_green_triple;
+  logic [9:0] splat_blue_triple;
 
   always_ff @(posedge clk) begin
     if (beat_attributes) begin
@@ -154,6 +158,9 @@ module rast_tile
       splat_red <= term_out_data[ATTR_RED +: 8];
       splat_green <= term_out_data[ATTR_GREEN +: 8];
       splat_blue <= term_out_data[ATTR_BLUE +: 8];
+      splat_red_triple <= 10'(term_out_data[ATTR_RED +: 8]) * 10'd3;
+      splat_green_triple <= 10'(term_out_data[ATTR_GREEN +: 8]) * 10'd3;
+      splat_blue_triple <= 10'(term_out_data[ATTR_BLUE +: 8]) * 10'd3;
     end
   end
 
@@ -181,13 +188,35 @@ module rast_tile
     end
   end
 
-  // Attributes in step with the alpha and addend stages, with the weight
-  // folded into each colour once per splat
+  // Weight folded into each colour once per splat, as one and three times
+  // the product
+  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_red;
+  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_green;
+  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_blue;
+  logic [COLOR_TRIPLE_WIDTH-1:0] splat_weight_red_triple;
+  logic [COLOR_TRIPLE_WIDTH-1:0] splat_weight_green_triple;
+  logic [COLOR_TRIPLE_WIDTH-1:0] splat_weight_blue_triple;
+
+  always_ff @(posedge clk) begin
+    if (splat_start[2]) begin
+      splat_weight_red <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_red);
+      splat_weight_green <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_green);
+      splat_weight_blue <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_blue);
+      splat_weight_red_triple <= COLOR_TRIPLE_WIDTH'(splat_weight) * COLOR_TRIPLE_WIDTH'(splat_red_triple);
+      splat_weight_green_triple <= COLOR_TRIPLE_WIDTH'(splat_weight) * COLOR_TRIPLE_WIDTH'(splat_green_triple);
+      splat_weight_blue_triple <= COLOR_TRIPLE_WIDTH'(splat_weight) * COLOR_TRIPLE_WIDTH'(splat_blue_triple);
+    end
+  end
+
+  // Attributes in step with the alpha and addend stages
   logic [ALPHA_WIDTH-1:0] lane_opacity;
   logic [WEIGHT_WIDTH-1:0] lane_weight;
   logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_red;
   logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_green;
   logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_blue;
+  logic [COLOR_TRIPLE_WIDTH-1:0] lane_weight_red_triple;
+  logic [COLOR_TRIPLE_WIDTH-1:0] lane_weight_green_triple;
+  logic [COLOR_TRIPLE_WIDTH-1:0] lane_weight_blue_triple;
 
   always_ff @(posedge clk) begin
     if (splat_start[4]) begin
@@ -195,9 +224,12 @@ module rast_tile
     end
     if (splat_start[5]) begin
       lane_weight <= splat_weight;
-      lane_weight_red <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_red);
-      lane_weight_green <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_green);
-      lane_weight_blue <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_blue);
+      lane_weight_red <= splat_weight_red;
+      lane_weight_green <= splat_weight_green;
+      lane_weight_blue <= splat_weight_blue;
+      lane_weight_red_triple <= splat_weight_red_triple;
+      lane_weight_green_triple <= splat_weight_green_triple;
+      lane_weight_blue_triple <= splat_weight_blue_triple;
     end
   end
 
@@ -264,6 +296,9 @@ module rast_tile
       .weight_red     (lane_weight_red),
       .weight_green   (lane_weight_green),
       .weight_blue    (lane_weight_blue),
+      .weight_red_triple   (lane_weight_red_triple),
+      .weight_green_triple (lane_weight_green_triple),
+      .weight_blue_triple  (lane_weight_blue_triple),
       .clear          (swap_stage[SWAP_DELAY] || reset),
       .drain_load     (swap_stage[SWAP_DELAY]),
       .drain_position (read_position),
