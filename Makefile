@@ -26,7 +26,7 @@ COMMON += build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_ss
 endif
 
 .PHONY: synth floorplan pdn place views check-floorplan image rtl-files \
-        tile-place top-place clean-level FORCE
+        tile-place top-place tile-picture clean-level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -99,6 +99,11 @@ image: $(BUILD)/$(IMAGE_STAGE).def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(IMAGE) HIGHLIGHT="$(HIGHLIGHT)" \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1
 	@test -s $(IMAGE) && echo "wrote $(IMAGE)"
+
+# Small picture of the placed tile for the documents, in 16 colours
+tile-picture:
+	$(MAKE) image LEVEL=rast_tile WIDTH=800
+	convert build/rast_tile/3_place.png -colors 16 -strip PNG8:doc/images/rast_tile_placed.png
 
 clean-level:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v

@@ -26,11 +26,25 @@ estimate_parasitics -placement
 # Timing report: summary first, then the worst paths
 set report $build/3_place_timing.rpt
 set fp [open $report w]
-puts $fp "level $level, 3_place, corner $corner, ideal clocks"
-puts $fp [format "wns %.1f ps" [sta::worst_slack -max]]
-puts $fp [format "tns %.1f ps" [sta::total_negative_slack -max]]
-puts $fp [format "hold %.1f ps" [sta::worst_slack -min]]
+puts $fp "level $level, 3_place, corner $corner, ideal clocks, times in ps"
 close $fp
+set cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt_cells
+    }
+  }
+}
+set fp [open $report a]
+puts $fp [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt_cells [expr {100.0 * $slvt_cells / $cells}]]
+close $fp
+report_worst_slack -max -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
 report_design_area >> $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report

@@ -4,6 +4,11 @@ set place_density 0.74
 set_routing_layers -signal M2-M6 -clock M4-M6
 set scan_chain_count 8
 
+# Repair may take SLVT cells on the late paths; synthesis uses none. The
+# general bar is set again, since freeing SLVT also freed its smallest sizes.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+
 # Lane columns across the width. Lanes that read the same column terms sit
 # side by side, and the term register and buffers take the middle column.
 set column_order {lane0 lane4 lane1 lane5 term lane2 lane6 lane3 lane7}
