@@ -7,3 +7,51 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Port buffers
 buffer_ports -inputs -outputs
+
+# Guides for the hop registers
+# The column entry registers go under their column's term inputs and the
+# back's drain registers under the drain outputs, so each hop to or from
+# tile 0 stays a short wire. The placer leaves a pure pipeline register
+# anywhere along its two nets, so it needs the guide. The regions are
+# inclusive: other cells may share them. They are made here, after the flops
+# were swapped for scan flops.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_top [[[$block findInst u_tile_w0] getBBox] yMin]
+set guide_top [expr {$strip_top - 2 * $dbu}]
+set guide_bottom [expr {$guide_top - 8 * $dbu}]
+set guide_margin [expr {2 * $dbu}]
+
+foreach {name tile pin_prefix cells} {
+  west_entry u_tile_w0 term_in_ west_term_*
+  east_entry u_tile_e0 term_in_ east_term_*
+  west_drain u_tile_w0 drain_out_ u_back.west_*
+  east_drain u_tile_e0 drain_out_ u_back.east_*
+} {
+  set xs {}
+  foreach iterm [[$block findInst $tile] getITerms] {
+    if {[string match $pin_prefix* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+  }
+  set left [expr {[tcl::mathfunc::min {*}$xs] - $guide_margin}]
+  set right [expr {[tcl::mathfunc::max {*}$xs] + $guide_margin}]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $guide_bottom $right $guide_top
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $cells [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "rast_top place: no cells match $cells for the $name guide"
+  }
+  puts [format "rast_top place: %s guide holds %d cells in x %.1f to %.1f um" \
+    $name $members [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+}
