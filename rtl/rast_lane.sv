@@ -2,10 +2,10 @@
 //
 // A lane owns PIXELS_PER_LANE pixels and takes one of them into its front
 // every cycle. Six front stages turn the pixel's terms into alpha and the
-// weighted addends. The sums of the pixels sit in a ring of registers that
-// rotates by one position a cycle, so every pixel passes the update stage once
-// per splat, and a second ring of the same length, in step with the first,
-// takes the finished sums at a swap and holds them for the drain.
+// weighted addends. Each pixel then passes the update and swap stages once
+// per splat, and its sums wait in clock-gated held entries until its next
+// turn. At a swap the finished sums are also written into the drain set,
+// one clock-gated entry per pixel slot, which the drain reads by slot.
 module rast_lane
   import rast_pkg::*;
 (
@@ -19,8 +19,10 @@ module rast_lane
 
   // Splat, each signal in step with the stage that reads it
   input  logic                             exponent_valid,
-  input  logic        [ALPHA_WIDTH-1:0]    opacity,
+  input  logic                             opacity_load,
+  input  logic        [ALPHA_WIDTH-1:0]    splat_opacity,
   input  logic        [WEIGHT_WIDTH-1:0]   weight,
+  input  logic        [WEIGHT_WIDTH+1:0]   weight_triple,
   input  logic        [WEIGHT_WIDTH+7:0]     weight_red,
   input  logic        [WEIGHT_WIDTH+7:0]     weight_green,
   input  logic        [WEIGHT_WIDTH+7:0]     weight_blue,
@@ -28,10 +30,12 @@ module rast_lane
   input  logic        [WEIGHT_WIDTH+9:0]     weight_green_triple,
   input  logic        [WEIGHT_WIDTH+9:0]     weight_blue_triple,
 
-  // Swap and drain
+  // Held sums, swap and drain
+  input  logic                             scan_en,
+  input  logic        [PIXELS_PER_LANE-2:0] hold_next,
   input  logic                             clear,
-  input  logic                             drain_load,
-  input  logic        [PIXELS_PER_LANE-1:0] drain_position,
+  input  logic        [PIXELS_PER_LANE-1:0] full_write,
+  input  logic        [PIXELS_PER_LANE-1:0] drain_slot,
   output logic        [TRANS_WIDTH-1:0]    drain_t,
   output logic        [WSUM_WIDTH-1:0]     drain_w,
   output logic        [CSUM_WIDTH-1:0]     drain_r,
@@ -42,6 +46,25 @@ module rast_lane
   localparam int LAST = PIXELS_PER_LANE - 1;
   localparam int ADDEND_WIDTH = ALPHA_WIDTH + WEIGHT_WIDTH;
   localparam int COLOR_ADDEND_WIDTH = ALPHA_WIDTH + WEIGHT_WIDTH + 8;
+
+  // Products by radix-4 digits. Each pair of factor bits selects one, two or
+  // three times the multiplicand, whose triple is formed ahead of time.
+  function automatic logic [27:0] digit_product(
+    input logic [7:0]  factor,
+    input logic [19:0] single,
+    input logic [21:0] triple
+  );
+    logic [21:0] part [4];
+    for (int i = 0; i < 4; i++) begin
+      case (factor[2*i +: 2])
+        2'd1: part[i] = 22'(single);
+        2'd2: part[i] = 22'(single) << 1;
+        2'd3: part[i] = triple;
+        default: part[i] = '0;
+      endcase
+    end
+    return 28'(part[0]) + (28'(part[1]) << 2) + (28'(part[2]) << 4) + (28'(part[3]) << 6);
+  endfunction
 
   // Exponent, skip and clamp. The sum is formed at twice its value so that
   // floor(B R / 2) needs no rounding step.
@@ -63,8 +86,9 @@ module rast_lane
     exponent_skip <= !exponent_valid || (!exponent_twice[22] && exponent_twice[21:14] != 8'd0);
   end
 
-  // Exp2 table lookup
+  // Exp2 table lookup, with the step between entries once and three times
   logic [9:0] step_table [64];
+  logic [11:0] step_triple_table [64];
 
   for (genvar k = 0; k < 64; k++) begin : g_step
     if (k == 63) begin : g_end
@@ -72,18 +96,19 @@ module rast_lane
     end else begin : g_inner
       assign step_table[k] = 10'(EXP2_TABLE[k] - EXP2_TABLE[k+1]);
     end
+    assign step_triple_table[k] = 12'(step_table[k]) * 12'd3;
   end
 
+  // Step times the fraction in the lookup stage, in two radix-4 digits
   logic [16:0] table_value;
-  logic [9:0] table_step;
-  logic [3:0] table_fraction;
+  logic [13:0] table_product;
   logic [2:0] table_shift;
   logic table_skip;
 
   always_ff @(posedge clk) begin
     table_value <= EXP2_TABLE[exponent[9:4]];
-    table_step <= step_table[exponent[9:4]];
-    table_fraction <= exponent[3:0];
+    table_product <= 14'(digit_product(8'(exponent[3:0]), 20'(step_table[exponent[9:4]]),
+                                       22'(step_triple_table[exponent[9:4]])));
     table_shift <= exponent[12:10];
     table_skip <= exponent_skip;
   end
@@ -92,14 +117,24 @@ module rast_lane
   logic [16:0] interpolated;
   logic [16:0] coverage;
 
-  assign interpolated = table_value - 17'((14'(table_step) * 14'(table_fraction)) >> 4);
+  assign interpolated = table_value - 17'(table_product >> 4);
 
   always_ff @(posedge clk) begin
     coverage <= table_skip ? 17'd0 : interpolated >> table_shift;
   end
 
+  // Opacity of the splat, held in each lane so that the alpha product reads
+  // a local register
+  logic [ALPHA_WIDTH-1:0] opacity;
+
+  always_ff @(posedge clk) begin
+    if (opacity_load) begin
+      opacity <= splat_opacity;
+    end
+  end
+
   // Alpha, with a copy for each colour product to keep the fan-out of each
-  // register low enough for the next stage
+  // register low
   logic [ALPHA_WIDTH-1:0] alpha;
   logic [ALPHA_WIDTH-1:0] alpha_red;
   logic [ALPHA_WIDTH-1:0] alpha_green;
@@ -115,115 +150,160 @@ module rast_lane
     alpha_blue <= alpha_next;
   end
 
-  // Weighted addends. Each colour product takes alpha two bits at a time and
-  // selects one, two or three times the weighted colour, which is faster than
-  // a full multiplier from a register with this fan-out.
-  function automatic logic [COLOR_ADDEND_WIDTH-1:0] alpha_times(
-    input logic [ALPHA_WIDTH-1:0]    factor,
-    input logic [WEIGHT_WIDTH+7:0]   single,
-    input logic [WEIGHT_WIDTH+9:0]   triple
-  );
-    logic [WEIGHT_WIDTH+9:0] part [ALPHA_WIDTH/2];
-    for (int i = 0; i < ALPHA_WIDTH / 2; i++) begin
-      case (factor[2*i +: 2])
-        2'd1: part[i] = {2'b00, single};
-        2'd2: part[i] = {1'b0, single, 1'b0};
-        2'd3: part[i] = triple;
-        default: part[i] = '0;
-      endcase
-    end
-    return COLOR_ADDEND_WIDTH'(part[0]) + (COLOR_ADDEND_WIDTH'(part[1]) << 2)
-         + (COLOR_ADDEND_WIDTH'(part[2]) << 4) + (COLOR_ADDEND_WIDTH'(part[3]) << 6);
-  endfunction
-
+  // Weighted addends and transmittance
   logic [ADDEND_WIDTH-1:0] addend_w;
   logic [COLOR_ADDEND_WIDTH-1:0] addend_r;
   logic [COLOR_ADDEND_WIDTH-1:0] addend_g;
   logic [COLOR_ADDEND_WIDTH-1:0] addend_b;
   logic [ALPHA_WIDTH:0] transmit;
+  logic [ALPHA_WIDTH+2:0] transmit_triple;
 
   always_ff @(posedge clk) begin
-    addend_w <= ADDEND_WIDTH'(alpha) * ADDEND_WIDTH'(weight);
-    addend_r <= alpha_times(alpha_red, weight_red, weight_red_triple);
-    addend_g <= alpha_times(alpha_green, weight_green, weight_green_triple);
-    addend_b <= alpha_times(alpha_blue, weight_blue, weight_blue_triple);
+    addend_w <= ADDEND_WIDTH'(digit_product(alpha, 20'(weight), 22'(weight_triple)));
+    addend_r <= COLOR_ADDEND_WIDTH'(digit_product(alpha_red, 20'(weight_red), 22'(weight_red_triple)));
+    addend_g <= COLOR_ADDEND_WIDTH'(digit_product(alpha_green, 20'(weight_green), 22'(weight_green_triple)));
+    addend_b <= COLOR_ADDEND_WIDTH'(digit_product(alpha_blue, 20'(weight_blue), 22'(weight_blue_triple)));
     transmit <= 9'd256 - {1'b0, alpha};
+    transmit_triple <= 11'd768 - 11'(alpha) * 3;
   end
 
-  // Sum ring
-  logic [WSUM_WIDTH-1:0] ring_w [PIXELS_PER_LANE];
-  logic [CSUM_WIDTH-1:0] ring_r [PIXELS_PER_LANE];
-  logic [CSUM_WIDTH-1:0] ring_g [PIXELS_PER_LANE];
-  logic [CSUM_WIDTH-1:0] ring_b [PIXELS_PER_LANE];
-  logic [TRANS_WIDTH-1:0] ring_t [1:LAST];
+  // Held sums. Between its swap stage and its next update a pixel's sums
+  // wait in one of HOLD entries. The swap stage writes the entry that the
+  // update stage reads in the same cycle, and hold_slot moves to the next
+  // entry every cycle, so the sums never move between registers. Each entry
+  // has its own clock gate instead of a hold multiplexer.
+  localparam int HOLD = PIXELS_PER_LANE - 1;
 
-  // Update stage, reading the last position and writing the first. T leaves
-  // it as two partial products, which the swap stage adds.
+  // The turn is registered three times over for fan-out: the gates and the
+  // colour sums, W and T.
+  logic [HOLD-1:0] hold_slot;
+  logic [HOLD-1:0] hold_slot_w;
+  logic [HOLD-1:0] hold_slot_t;
+  logic [HOLD-1:0] hold_clk;
+
+  always_ff @(posedge clk) begin
+    hold_slot <= hold_next;
+    hold_slot_w <= hold_next;
+    hold_slot_t <= hold_next;
+  end
+
+  for (genvar e = 0; e < HOLD; e++) begin : g_hold_gate
+    rast_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (hold_slot[e]),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk[e])
+    );
+  end
+
+  logic [WSUM_WIDTH-1:0] hold_w [HOLD];
+  logic [CSUM_WIDTH-1:0] hold_r [HOLD];
+  logic [CSUM_WIDTH-1:0] hold_g [HOLD];
+  logic [CSUM_WIDTH-1:0] hold_b [HOLD];
+  logic [TRANS_WIDTH-1:0] hold_t [HOLD];
+
+  logic [WSUM_WIDTH-1:0] held_w;
+  logic [CSUM_WIDTH-1:0] held_r;
+  logic [CSUM_WIDTH-1:0] held_g;
+  logic [CSUM_WIDTH-1:0] held_b;
+  logic [TRANS_WIDTH-1:0] held_t;
+
+  always_comb begin
+    held_w = '0;
+    held_r = '0;
+    held_g = '0;
+    held_b = '0;
+    held_t = '0;
+    for (int e = 0; e < HOLD; e++) begin
+      held_w = held_w | (hold_w[e] & {WSUM_WIDTH{hold_slot_w[e]}});
+      held_r = held_r | (hold_r[e] & {CSUM_WIDTH{hold_slot[e]}});
+      held_g = held_g | (hold_g[e] & {CSUM_WIDTH{hold_slot[e]}});
+      held_b = held_b | (hold_b[e] & {CSUM_WIDTH{hold_slot[e]}});
+      held_t = held_t | (hold_t[e] & {TRANS_WIDTH{hold_slot_t[e]}});
+    end
+  end
+
+  // Update stage. A pixel whose weight sum would pass its width keeps all
+  // its sums. That test is made on every held entry and the turn picks one,
+  // because it must come early enough to select 144 bits of colour sums.
+  // T leaves as two partial products, which the swap stage adds.
+  logic [HOLD-1:0] entry_full;
   logic [WSUM_WIDTH:0] weight_total;
   logic weight_full;
+
+  for (genvar e = 0; e < HOLD; e++) begin : g_entry_full
+    logic [WSUM_WIDTH:0] entry_total;
+
+    assign entry_total = {1'b0, hold_w[e]} + (WSUM_WIDTH+1)'(addend_w);
+    assign entry_full[e] = entry_total[WSUM_WIDTH];
+  end
+  logic [CSUM_WIDTH-1:0] color_total_r;
+  logic [CSUM_WIDTH-1:0] color_total_g;
+  logic [CSUM_WIDTH-1:0] color_total_b;
+
+  assign weight_total = {1'b0, held_w} + (WSUM_WIDTH+1)'(addend_w);
+  assign weight_full = |(entry_full & hold_slot_w);
+  assign color_total_r = held_r + CSUM_WIDTH'(addend_r);
+  assign color_total_g = held_g + CSUM_WIDTH'(addend_g);
+  assign color_total_b = held_b + CSUM_WIDTH'(addend_b);
+
+  logic [WSUM_WIDTH-1:0] sum_w;
+  logic [CSUM_WIDTH-1:0] sum_r;
+  logic [CSUM_WIDTH-1:0] sum_g;
+  logic [CSUM_WIDTH-1:0] sum_b;
   logic [TRANS_WIDTH:0] trans_high;
   logic [ALPHA_WIDTH:0] trans_low;
 
-  assign weight_total = {1'b0, ring_w[LAST]} + (WSUM_WIDTH+1)'(addend_w);
-  assign weight_full = weight_total[WSUM_WIDTH];
-
   always_ff @(posedge clk) begin
-    ring_w[0] <= weight_full ? ring_w[LAST] : weight_total[WSUM_WIDTH-1:0];
-    ring_r[0] <= weight_full ? ring_r[LAST] : ring_r[LAST] + CSUM_WIDTH'(addend_r);
-    ring_g[0] <= weight_full ? ring_g[LAST] : ring_g[LAST] + CSUM_WIDTH'(addend_g);
-    ring_b[0] <= weight_full ? ring_b[LAST] : ring_b[LAST] + CSUM_WIDTH'(addend_b);
-    trans_high <= 17'(ring_t[LAST][15:8]) * 17'(transmit);
-    trans_low <= 9'((17'(ring_t[LAST][7:0]) * 17'(transmit)) >> 8);
+    sum_w <= weight_full ? held_w : weight_total[WSUM_WIDTH-1:0];
+    sum_r <= weight_full ? held_r : color_total_r;
+    sum_g <= weight_full ? held_g : color_total_g;
+    sum_b <= weight_full ? held_b : color_total_b;
+    trans_high <= 17'(digit_product(held_t[15:8], 20'(transmit), 22'(transmit_triple)));
+    trans_low <= 9'(digit_product(held_t[7:0], 20'(transmit), 22'(transmit_triple)) >> 8);
   end
 
   // Swap stage: a cleared pixel restarts from the start values, and in reset
-  // this clears the whole ring within one turn.
+  // this clears every held entry within one turn.
   logic [TRANS_WIDTH-1:0] trans_next;
 
   assign trans_next = TRANS_WIDTH'(trans_high + 17'(trans_low));
 
-  always_ff @(posedge clk) begin
-    ring_w[1] <= clear ? '0 : ring_w[0];
-    ring_r[1] <= clear ? '0 : ring_r[0];
-    ring_g[1] <= clear ? '0 : ring_g[0];
-    ring_b[1] <= clear ? '0 : ring_b[0];
-    ring_t[1] <= clear ? TRANS_ONE : trans_next;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 2; p < PIXELS_PER_LANE; p++) begin
-      ring_w[p] <= ring_w[p-1];
-      ring_r[p] <= ring_r[p-1];
-      ring_g[p] <= ring_g[p-1];
-      ring_b[p] <= ring_b[p-1];
-      ring_t[p] <= ring_t[p-1];
+  for (genvar e = 0; e < HOLD; e++) begin : g_hold
+    always_ff @(posedge hold_clk[e]) begin
+      hold_w[e] <= clear ? '0 : sum_w;
+      hold_r[e] <= clear ? '0 : sum_r;
+      hold_g[e] <= clear ? '0 : sum_g;
+      hold_b[e] <= clear ? '0 : sum_b;
+      hold_t[e] <= clear ? TRANS_ONE : trans_next;
     end
   end
 
-  // Drain ring, loaded beside the swap stage
+  // Drain set, one entry for each pixel slot, written beside the swap stage
+  logic [PIXELS_PER_LANE-1:0] full_clk;
+
+  for (genvar p = 0; p < PIXELS_PER_LANE; p++) begin : g_full_gate
+    rast_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (full_write[p]),
+      .scan_en   (scan_en),
+      .gated_clk (full_clk[p])
+    );
+  end
+
   logic [WSUM_WIDTH-1:0] full_w [PIXELS_PER_LANE];
   logic [CSUM_WIDTH-1:0] full_r [PIXELS_PER_LANE];
   logic [CSUM_WIDTH-1:0] full_g [PIXELS_PER_LANE];
   logic [CSUM_WIDTH-1:0] full_b [PIXELS_PER_LANE];
   logic [TRANS_WIDTH-1:0] full_t [PIXELS_PER_LANE];
 
-  always_ff @(posedge clk) begin
-    full_w[0] <= full_w[LAST];
-    full_r[0] <= full_r[LAST];
-    full_g[0] <= full_g[LAST];
-    full_b[0] <= full_b[LAST];
-    full_t[0] <= full_t[LAST];
-    full_w[1] <= drain_load ? ring_w[0] : full_w[0];
-    full_r[1] <= drain_load ? ring_r[0] : full_r[0];
-    full_g[1] <= drain_load ? ring_g[0] : full_g[0];
-    full_b[1] <= drain_load ? ring_b[0] : full_b[0];
-    full_t[1] <= drain_load ? trans_next : full_t[0];
-    for (int p = 2; p < PIXELS_PER_LANE; p++) begin
-      full_w[p] <= full_w[p-1];
-      full_r[p] <= full_r[p-1];
-      full_g[p] <= full_g[p-1];
-      full_b[p] <= full_b[p-1];
-      full_t[p] <= full_t[p-1];
+  for (genvar p = 0; p < PIXELS_PER_LANE; p++) begin : g_full
+    always_ff @(posedge full_clk[p]) begin
+      full_w[p] <= sum_w;
+      full_r[p] <= sum_r;
+      full_g[p] <= sum_g;
+      full_b[p] <= sum_b;
+      full_t[p] <= trans_next;
     end
   end
 
@@ -231,7 +311,7 @@ module rast_lane
   logic [PIXELS_PER_LANE-1:0] drain_select;
 
   always_ff @(posedge clk) begin
-    drain_select <= drain_position;
+    drain_select <= drain_slot;
   end
 
   always_comb begin

@@ -83,12 +83,19 @@ module rast_tile
     slot_offset <= 9'(DRAIN_DELAY - 4) + 9'(62 * tile_id[2:1]) + 9'(32 * tile_id[0]);
   end
 
-  // Term register
+  // Term register, with a second copy of the beat controls for the capture
+  // logic so that the port flops drive the ports alone
+  logic term_valid;
+  logic [1:0] term_beat;
+  logic term_last;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       term_out_valid <= 1'b0;
+      term_valid <= 1'b0;
     end else begin
       term_out_valid <= term_in_valid;
+      term_valid <= term_in_valid;
     end
   end
 
@@ -96,6 +103,8 @@ module rast_tile
     term_out_beat <= term_in_beat;
     term_out_last <= term_in_last;
     term_out_data <= term_in_data;
+    term_beat <= term_in_beat;
+    term_last <= term_in_last;
   end
 
   // Beat decode
@@ -105,11 +114,11 @@ module rast_tile
   logic beat_attributes;
   logic flag_seen;
 
-  assign beat_q = term_out_valid && term_out_beat == 2'd0;
-  assign beat_b = term_out_valid && term_out_beat == 2'd1;
-  assign beat_c = term_out_valid && term_out_beat == 2'd2;
-  assign beat_attributes = term_out_valid && term_out_beat == 2'd3;
-  assign flag_seen = beat_q && term_out_last;
+  assign beat_q = term_valid && term_beat == 2'd0;
+  assign beat_b = term_valid && term_beat == 2'd1;
+  assign beat_c = term_valid && term_beat == 2'd2;
+  assign beat_attributes = term_valid && term_beat == 2'd3;
+  assign flag_seen = beat_q && term_last;
 
   // Fill and blend buffers
   logic [TERM_DATA_WIDTH-1:0] fill_q;
@@ -137,7 +146,7 @@ module rast_tile
       blend_q <= fill_q;
       blend_b <= fill_b;
       blend_c <= bus_c;
-      blend_last <= term_out_last;
+      blend_last <= term_last;
     end
   end
 
@@ -147,9 +156,6 @@ module rast_tile
   logic [7:0] splat_red;
   logic [7:0] splat_green;
   logic [7:0] splat_blue;
-  logic [9:0] splat_red_triple;
-  logic [9:0] splat_green_triple;
-  logic [9:0] splat_blue_triple;
 
   always_ff @(posedge clk) begin
     if (beat_attributes) begin
@@ -158,9 +164,6 @@ module rast_tile
       splat_red <= term_out_data[ATTR_RED +: 8];
       splat_green <= term_out_data[ATTR_GREEN +: 8];
       splat_blue <= term_out_data[ATTR_BLUE +: 8];
-      splat_red_triple <= 10'(term_out_data[ATTR_RED +: 8]) * 10'd3;
-      splat_green_triple <= 10'(term_out_data[ATTR_GREEN +: 8]) * 10'd3;
-      splat_blue_triple <= 10'(term_out_data[ATTR_BLUE +: 8]) * 10'd3;
     end
   end
 
@@ -188,29 +191,43 @@ module rast_tile
     end
   end
 
-  // Weight folded into each colour once per splat, as one and three times
-  // the product
-  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_red;
-  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_green;
-  logic [COLOR_WEIGHT_WIDTH-1:0] splat_weight_blue;
-  logic [COLOR_TRIPLE_WIDTH-1:0] splat_weight_red_triple;
-  logic [COLOR_TRIPLE_WIDTH-1:0] splat_weight_green_triple;
-  logic [COLOR_TRIPLE_WIDTH-1:0] splat_weight_blue_triple;
+  // Weight times colour, first as products of the colour's two nibbles
+  localparam int NIBBLE_PRODUCT_WIDTH = WEIGHT_WIDTH + 4;
+
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] red_low;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] red_high;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] green_low;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] green_high;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] blue_low;
+  logic [NIBBLE_PRODUCT_WIDTH-1:0] blue_high;
 
   always_ff @(posedge clk) begin
-    if (splat_start[2]) begin
-      splat_weight_red <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_red);
-      splat_weight_green <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_green);
-      splat_weight_blue <= COLOR_WEIGHT_WIDTH'(splat_weight) * COLOR_WEIGHT_WIDTH'(splat_blue);
-      splat_weight_red_triple <= COLOR_TRIPLE_WIDTH'(splat_weight) * COLOR_TRIPLE_WIDTH'(splat_red_triple);
-      splat_weight_green_triple <= COLOR_TRIPLE_WIDTH'(splat_weight) * COLOR_TRIPLE_WIDTH'(splat_green_triple);
-      splat_weight_blue_triple <= COLOR_TRIPLE_WIDTH'(splat_weight) * COLOR_TRIPLE_WIDTH'(splat_blue_triple);
-    end
+    red_low <= NIBBLE_PRODUCT_WIDTH'(splat_weight) * NIBBLE_PRODUCT_WIDTH'(splat_red[3:0]);
+    red_high <= NIBBLE_PRODUCT_WIDTH'(splat_weight) * NIBBLE_PRODUCT_WIDTH'(splat_red[7:4]);
+    green_low <= NIBBLE_PRODUCT_WIDTH'(splat_weight) * NIBBLE_PRODUCT_WIDTH'(splat_green[3:0]);
+    green_high <= NIBBLE_PRODUCT_WIDTH'(splat_weight) * NIBBLE_PRODUCT_WIDTH'(splat_green[7:4]);
+    blue_low <= NIBBLE_PRODUCT_WIDTH'(splat_weight) * NIBBLE_PRODUCT_WIDTH'(splat_blue[3:0]);
+    blue_high <= NIBBLE_PRODUCT_WIDTH'(splat_weight) * NIBBLE_PRODUCT_WIDTH'(splat_blue[7:4]);
   end
 
-  // Attributes in step with the alpha and addend stages
-  logic [ALPHA_WIDTH-1:0] lane_opacity;
+  // Weighted colour once and three times, and the weight once and three
+  // times, in step with the addend stage. The nibble products run free and
+  // are taken here from the attributes of cycle 4.
+  function automatic logic [COLOR_TRIPLE_WIDTH-1:0] nibble_sum(
+    input logic [NIBBLE_PRODUCT_WIDTH-1:0] low,
+    input logic [NIBBLE_PRODUCT_WIDTH-1:0] high,
+    input logic                            triple
+  );
+    logic [COLOR_TRIPLE_WIDTH-1:0] single;
+    single = COLOR_TRIPLE_WIDTH'(low) + (COLOR_TRIPLE_WIDTH'(high) << 4);
+    if (triple) begin
+      return single + COLOR_TRIPLE_WIDTH'(low) * 2 + (COLOR_TRIPLE_WIDTH'(high) << 5);
+    end
+    return single;
+  endfunction
+
   logic [WEIGHT_WIDTH-1:0] lane_weight;
+  logic [WEIGHT_WIDTH+1:0] lane_weight_triple;
   logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_red;
   logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_green;
   logic [COLOR_WEIGHT_WIDTH-1:0] lane_weight_blue;
@@ -219,17 +236,15 @@ module rast_tile
   logic [COLOR_TRIPLE_WIDTH-1:0] lane_weight_blue_triple;
 
   always_ff @(posedge clk) begin
-    if (splat_start[4]) begin
-      lane_opacity <= splat_opacity;
-    end
     if (splat_start[5]) begin
       lane_weight <= splat_weight;
-      lane_weight_red <= splat_weight_red;
-      lane_weight_green <= splat_weight_green;
-      lane_weight_blue <= splat_weight_blue;
-      lane_weight_red_triple <= splat_weight_red_triple;
-      lane_weight_green_triple <= splat_weight_green_triple;
-      lane_weight_blue_triple <= splat_weight_blue_triple;
+      lane_weight_triple <= (WEIGHT_WIDTH+2)'(splat_weight) * 3;
+      lane_weight_red <= COLOR_WEIGHT_WIDTH'(nibble_sum(red_low, red_high, 1'b0));
+      lane_weight_green <= COLOR_WEIGHT_WIDTH'(nibble_sum(green_low, green_high, 1'b0));
+      lane_weight_blue <= COLOR_WEIGHT_WIDTH'(nibble_sum(blue_low, blue_high, 1'b0));
+      lane_weight_red_triple <= nibble_sum(red_low, red_high, 1'b1);
+      lane_weight_green_triple <= nibble_sum(green_low, green_high, 1'b1);
+      lane_weight_blue_triple <= nibble_sum(blue_low, blue_high, 1'b1);
     end
   end
 
@@ -275,8 +290,35 @@ module rast_tile
     assign row_offset[r] = {tile_number, 1'(r), 1'b0} - 5'd15;
   end
 
+  // Held-entry turn, shared by the lanes. The count runs through reset as
+  // well, so that the clear reaches every held entry.
+  localparam int HOLD = PIXELS_PER_LANE - 1;
+  localparam int HOLD_BITS = $clog2(HOLD);
+
+  logic [HOLD_BITS-1:0] hold_count;
+  logic [HOLD-1:0] hold_next;
+
+  always_ff @(posedge clk) begin
+    hold_count <= hold_count >= HOLD_BITS'(HOLD - 1) ? '0 : hold_count + 1'b1;
+    hold_next <= HOLD'(1) << hold_count;
+  end
+
+  // Drain set write, by the slot that enters the swap stage next cycle
+  logic [SLOT_BITS-1:0] swap_slot;
+  logic [PIXELS_PER_LANE-1:0] full_write;
+
+  assign swap_slot = column_slot + 1'b1 - SLOT_BITS'(SWAP_DELAY);
+
+  always_ff @(posedge clk) begin
+    if (reset || !swap_stage[SWAP_DELAY-1]) begin
+      full_write <= '0;
+    end else begin
+      full_write <= PIXELS_PER_LANE'(1) << swap_slot;
+    end
+  end
+
   // Lanes
-  logic [PIXELS_PER_LANE-1:0] read_position;
+  logic [PIXELS_PER_LANE-1:0] read_slot;
   logic [TRANS_WIDTH-1:0] lane_t [LANES];
   logic [WSUM_WIDTH-1:0] lane_w [LANES];
   logic [CSUM_WIDTH-1:0] lane_r [LANES];
@@ -291,17 +333,21 @@ module rast_tile
       .row_c          (row_c[l / ROW_LANES]),
       .row_offset     (row_offset[l / ROW_LANES]),
       .exponent_valid (exponent_valid),
-      .opacity        (lane_opacity),
+      .opacity_load   (splat_start[4]),
+      .splat_opacity  (splat_opacity),
       .weight         (lane_weight),
+      .weight_triple  (lane_weight_triple),
       .weight_red     (lane_weight_red),
       .weight_green   (lane_weight_green),
       .weight_blue    (lane_weight_blue),
       .weight_red_triple   (lane_weight_red_triple),
       .weight_green_triple (lane_weight_green_triple),
       .weight_blue_triple  (lane_weight_blue_triple),
+      .scan_en        (scan_en),
+      .hold_next      (hold_next),
       .clear          (swap_stage[SWAP_DELAY] || reset),
-      .drain_load     (swap_stage[SWAP_DELAY]),
-      .drain_position (read_position),
+      .full_write     (full_write),
+      .drain_slot     (read_slot),
       .drain_t        (lane_t[l]),
       .drain_w        (lane_w[l]),
       .drain_r        (lane_r[l]),
@@ -332,15 +378,12 @@ module rast_tile
     end
   end
 
-  // Read selects. Slot j sits at position (phase - j) of the drain ring, and the
-  // ring phase runs FRONT_STAGES + 1 behind column_slot.
+  // Read selects
   logic read_valid;
   logic [4:0] read_pixel;
   logic [LANES-1:0] read_lane;
-  logic [SLOT_BITS-1:0] position_next;
 
-  assign position_next = column_slot - SLOT_BITS'(FRONT_STAGES) - read_count[SLOT_BITS-1:0];
-  assign read_position = PIXELS_PER_LANE'(1) << position_next;
+  assign read_slot = PIXELS_PER_LANE'(1) << read_count[SLOT_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
