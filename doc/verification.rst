@@ -1,0 +1,239 @@
+Petworth-RAST verification
+==========================
+
+We verify Petworth-RAST at the ports of ``rast_top`` against an untimed
+reference model. The model turns the record list of a screen tile and the
+configuration that the tile uses into the 64 pixel beats that the block must
+send, and the testbench compares every beat the block sends with it, bit for
+bit and in order. The testbench never reaches inside the block, so the same
+runs apply to the RTL and to a netlist.
+
+Reference model
+---------------
+
+``model/rast_model.sv`` holds the package ``rast_model_pkg``. It follows the
+specification in integer arithmetic. It decodes the FP16 fields and finds void
+splats, looks up the depth weight, forms the column and row terms exactly at a
+scale of 2^22 in 128-bit signed logic before it floors and saturates them, and
+runs the nine steps of the pixel arithmetic with its own copy of the exp2 table
+(``TAB[64] = 32768`` included). The sums follow the weight-full rule, the drain
+word takes the common shift, and resolve rounds to nearest with halves to
+even. Splats are blended in arrival order.
+
+========================  ======================================================
+Name                      Use
+========================  ======================================================
+``rast_expected_tile``    the 64 expected beats of a screen tile, from its index,
+                          its records and a configuration
+``rast_tile_model``       the sums of one tile, with T and the number of splats
+                          that changed each pixel
+``rast_config_t``         background and the 16 weight registers
+``rast_reset_config``     the configuration after a core reset
+========================  ======================================================
+
+The model has a self-test of its own, ``tb/rast_model_tb.sv``, which checks it
+against figures worked out by hand. The exp2 table is compared with its
+definition and with ``rast_pkg``. The alpha codes 51, 170, 251 and 160 must
+leave T at 129 in that order and at 128 in reverse, with alpha bytes 254 and
+255 over a transparent background. An empty tile must give the background.
+Single splats are checked pixel by pixel, including a cross term of either
+sign, interpolation between table entries, an odd B with a negative row
+offset (which uses ``TAB[64]``), saturated terms and the skip limit. Further
+checks cover the depth weight below, inside and beyond the table with clamping
+at both ends, void codes for every field, 96 opaque splats of one colour,
+4,200 full-weight splats that reach the weight-full condition, and resolve
+rounding of exact halves.
+
+Testbench
+---------
+
+``tb/rast_tb.sv`` holds the module ``rast_tb``, which instantiates the block as
+``dut`` with its default parameters. The core clock period comes from
+``+period_ns`` (0.69 by default). ``apb_clk`` runs at 5 ns with a phase offset
+taken from the seed, so each seed meets the core clock at other phases. Both
+resets are driven synchronously and the scan inputs are held at 0.
+
+The splat source sends queued lists with ``splat_first``, ``splat_last`` and
+``splat_tile`` framing, and can insert idle cycles, withdraw an offered record
+or replace it before it is taken. An input monitor records what the block
+actually takes and mirrors its framing. A record outside an open tile without
+``splat_first`` is dropped, and ``splat_first`` inside an open tile is not
+read. Each closed tile goes into a queue of expected tiles together with the
+time its first record was taken. The pixel sink drives ``pix_ready`` high, at
+random, in long bursts or held low. The APB4 master drives random
+``apb_pprot`` and keeps a model of every register.
+
+Every check ends the run with ``BENCH FAIL`` and ``$error``. The last line of a
+passing run is ``BENCH PASS``.
+
+=======================================  =============================================
+Check                                    Condition
+=======================================  =============================================
+Pixel beats                              every beat equals the model, in arrival order
+                                         of the screen tiles, each tile exactly once
+Framing                                  ``pix_first`` on beat 0, ``pix_last`` on beat
+                                         63, ``pix_tile`` on every beat
+Output hold                              ``pix_*`` steady until the beat is taken
+Same-cycle independence                  ``splat_ready`` ignores ``splat_valid`` and
+                                         ``pix_valid`` ignores ``pix_ready`` within a
+                                         cycle (random run)
+Core reset                               ``splat_ready`` and ``pix_valid`` low from the
+                                         eleventh core cycle of the reset to its end
+Progress                                 a beat within 40,000 cycles while tiles are due
+                                         and ``pix_ready`` is high, and a watchdog on
+                                         the whole run
+APB timing                               at least two ``apb_clk`` cycles in the access
+                                         phase
+APB answers                              PSLVERR exactly in the cases of the register
+                                         table, read data as in the register model
+Register side effects                    COMMIT_PENDING, BUSY, TILES_IN and TILES_OUT
+                                         against the traffic seen at the ports
+Throughput                               cycles per splat at most ``32/LANES`` where the
+                                         run measures it
+=======================================  =============================================
+
+Configuration versions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted commit creates a configuration version, and a core reset starts
+a new reset version. A tile whose first record was taken before the commit
+write started may only use the old version, and one taken after the write
+completed only the new one. A tile opened during the write may use either. The
+scoreboard computes the expected beats for each allowed version and keeps the
+versions that still match, so all 64 beats of a tile must come from one
+configuration. Versions must not go back from one tile to the next and may
+advance by one at most, which holds because a further commit is refused until
+the tagged tile has started.
+
+The testbench also tracks whether a commit must be, may be or cannot be
+pending. It is certainly pending from an accepted commit until a tile opens. It
+certainly is not once a tile that opened after the commit completed has sent
+its first beat, or once a tile has used the new version. Shadow writes and
+commits must get PSLVERR in the first state and must not in the last, and
+``STATUS.COMMIT_PENDING`` must read accordingly.
+
+Throughput at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench sees only the pixel output, so it measures throughput between
+beat 0 of the first screen tile and beat 0 of the last. At full rate the feeders
+blend every splat after the first tile's last flag, so the span equals
+``32/LANES`` cycles times the splats of every tile but the first. The printed
+figure is that ratio rounded up to three decimals, for example
+``FIGURE cycles_per_splat 4.000``. The workload and chunk runs start and end
+with 1,024-splat tiles, so dividing by the splats of every tile but the last
+gives the same figure.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and ``+seed=N``. Everything random in
+the stimulus comes from a generator of the testbench's own, so a seed gives
+the same stimulus in every simulator.
+
+=============  ===================================================  ===================  ==========
+Run            Traffic and actions                                  Checks beyond the    Review
+                                                                    scoreboard           case
+=============  ===================================================  ===================  ==========
+workload       12 lists of 72 to 1,024 ordinary splats, first and   cycles per splat,    DR1
+               last of 1,024, input never waiting, ``pix_ready``    window figures
+               high, then 2,000 quiet cycles
+random         80 lists of 1 to 400 splats with 10% edge splats,    RUN at 0 holds the
+               empty tiles, stray records, idle cycles, withdrawn   input, same-cycle
+               and replaced offers, random back-pressure, GATE_OFF  independence
+               by seed, three RUN pauses
+chunks         lists of 1,024, 1,025, 2,500, then 72 and 1,024      cycles per splat     DR1
+               alternating three times, then 1,025 and 1,024
+edge           a weight table with slopes of both signs, empty      colour of 96 opaque  R2
+               tiles, one-splat tiles, void, subnormal and          splats, weight-full
+               saturating splats, depth at every exponent, stray    pixel, dropped
+               records and ``splat_first`` inside a tile, 96        records
+               opaque full-weight splats of (200, 100, 50), 4,200
+               full-weight splats, huge, tiny and elongated splats
+backpressure   five 1,024-splat lists with ``pix_ready`` held low   input held, no beat  R1
+               for 14,000 cycles, then 30 lists behind long random  while held low
+               stalls
+config         a commit with no traffic and the refusals it         PSLVERR while        DR4
+               brings, then rewrites and commits during 40 short    pending, register
+               lists, with ``pix_ready`` high and then random       read-back
+order          three lists of 150, 400 and 1,024 splats sent in     byte difference of   DR5, DR6
+               order and shuffled, then 24 short tiles whose        the two orders
+               splats are opaque, cover the tile and change colour  within the bound
+               at every tile boundary
+apb            every register at reset, written whole and by        PSLVERR cases,
+               strobes, unmapped addresses, read-only writes,       COMMIT rules, BUSY,
+               COMMIT without effect, refusals while pending, a     counters, RUN
+               tile that takes the commit, RUN at 0
+reset_core     core reset in mid-traffic at its minimum length,     PSLVERR and read     DR2, DR3
+               in each of 28 core cycles of a write and of a read,  data in reset,
+               an access in the first cycle after each reset, a     nothing written
+               reset while idle with the gates closed, then a tile  after the reset
+               and every register
+reset_apb      APB reset alone while idle and in each of six        whole old or new
+               cycles of a write to two registers, each followed    value, first access
+               by an access in the first cycle after it, with       completes
+               traffic running
+reset_both     both resets at minimum length from a random start    register reset
+               state and again from a busy state                    values, tiles after
+                                                                    reset
+=============  ===================================================  ===================  ==========
+
+The reset_both run is meant to start from a random state. In Verilator it
+takes ``+verilator+rand+reset+2 +verilator+seed+N`` with the other plusargs,
+on a build made with ``--x-initial unique``.
+
+Running
+-------
+
+The file list of a run is ``rtl/rast_pkg.sv``, the other files of ``rtl/``,
+``tb/models/fakeram_256x128.sv``, the ASAP7 sequential cell models
+(``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``,
+for the clock-gate cell), ``model/rast_model.sv`` and ``tb/rast_tb.sv``. A
+Verilator build and one run::
+
+   verilator --binary --timing -j 2 --top-module rast_tb -f files.f \
+     -Wno-fatal -Wno-SPECIFYIGN -Wno-MODDUP -Wno-INITIALDLY -Wno-TIMESCALEMOD \
+     -Wno-WIDTH --x-assign unique --x-initial unique -o rast_tb
+   obj_dir/rast_tb +test=workload +seed=1 +period_ns=0.69
+
+The cell models need no other file from that folder. Verilator ignores their
+specify blocks, and the clock gate's latch primitive works as written.
+
+The model self-test builds from three files::
+
+   verilator --binary --timing -j 2 --top-module rast_model_tb \
+     rtl/rast_pkg.sv model/rast_model.sv tb/rast_model_tb.sv -o model_tb
+
+The testbench and the self-test also run unchanged in the four-state
+simulator, with the same files and plusargs.
+
+Where the specification leaves a choice
+---------------------------------------
+
+The following cases are read as stated here, and the testbench accepts exactly
+the outcomes listed.
+
+* A tile opened during the commit write may use the old or the new
+  configuration, as described above.
+* A write to ``COMMIT`` with bit 0 set but ``apb_pstrb[0]`` low is not a
+  commit and completes without error.
+* A write to ``COMMIT`` that does not commit, made while a commit is pending,
+  falls under two rules (no effect without error, and refusal while pending),
+  so either answer is accepted.
+* Read data of a refused read is checked to be 0 only during a core reset,
+  where the interface requires it.
+* Unaligned addresses are not driven.
+* The register table gives the values after a core reset, for every register.
+  The APB reset keeps all registers, because the interface says that the
+  register holds a whole old or whole new value across it.
+* The two-cycle minimum of the access phase is not checked for an access that
+  overlaps a core reset, because such an access is answered by the APB side.
+* A read that overlaps a core reset and completes without PSLVERR must return
+  the value from before the reset.
+* ``STATUS.BUSY``, ``TILES_IN`` and ``TILES_OUT`` are checked only when the
+  traffic at the ports has not changed for 40 core cycles before the access,
+  to leave room for the crossing.
+* The pixel output may carry beats of a screen tile that was under way when
+  the core reset was asserted, until the reset takes effect. Those beats are
+  checked. From the eleventh core cycle of the reset ``pix_valid`` and
+  ``splat_ready`` must be low.
