@@ -57,8 +57,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rast_tile.func.sdc",
-      "constraints/rast_tile.shift.sdc"
+      "constraints/rast_tile.func.sdc"
     ]
   },
   "goal": {

@@ -71,8 +71,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rast_top.func.sdc",
-      "constraints/rast_top.shift.sdc"
+      "constraints/rast_top.func.sdc"
     ]
   },
   "goal": {

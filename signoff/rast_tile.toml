@@ -14,6 +14,15 @@ sdc = ["constraints/rast_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/rast_tile.shift.sdc"]
 
+# Term and drain inputs come from a neighbour that holds its outputs for at
+# least 40 ps after the clock, of which 30 ps go to neighbour skew, so their
+# minimum input delay is 10 ps.
+[[timing.port]]
+name = ["term_in_*", "drain_in_*"]
+modes = ["func"]
+input_ns = [0.010, 0.345]
+output_ns = [0.0, 0.345]
+
 # Term and drain hops give each side half the period; the other ports
 # follow the same share. Drivers and loads stand for the neighbouring tile
 # or the top's boundary logic.

@@ -1,0 +1,26 @@
+# Landing checks: the sign-off command's function checks, the flow at full
+# size as far as it goes at both levels, early sign-off on each placed layout
+# and the floorplan checks
+
+CI_THREADS ?= 8
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+
+ci: ci-function ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/rast_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/rast_tile.toml --only lock,design --out $(SIGNOFF_OUT)/ci_tile_function
+
+ci-flow:
+	$(MAKE) place views LEVEL=rast_tile THREADS=$(CI_THREADS)
+	$(MAKE) place LEVEL=rast_top THREADS=$(CI_THREADS)
+
+ci-early: ci-flow
+	signoff run signoff/rast_tile.toml --early build/rast_tile/3_place.def --out $(SIGNOFF_OUT)/ci_tile_early
+	signoff run signoff/rast_top.toml --early build/rast_top/3_place.def --out $(SIGNOFF_OUT)/ci_top_early
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan LEVEL=rast_tile
+	$(MAKE) check-floorplan LEVEL=rast_top
