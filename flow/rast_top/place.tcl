@@ -5,6 +5,11 @@
 set place_density 0.55
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Repair may take SLVT cells on the late paths; synthesis uses none. The
+# general bar is set again, since freeing SLVT also freed its smallest sizes.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+
 # Port buffers
 buffer_ports -inputs -outputs
 
