@@ -148,7 +148,7 @@ foreach side {w e} {
       if {$from eq "" || $to eq "" || $from != $to} {
         incr crooked
         if {$crooked <= 5} {
-          fault "hop $name into u_tile_$side[expr {$position + 1}] is not straight"
+          fault "hop $name between u_tile_$side$position and u_tile_$side[expr {$position + 1}] is not straight"
         }
       }
     }
