@@ -7,14 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rows and the whole die
-# M1 and M2 rails with M5 and M6 straps serve the cells as inside the tile.
-# M7, M8 and M9 run over everything; M7 crosses the tiles' M6 supply pins,
-# and the bumps land on M9.
+# M1 and M2 rails with M5 and M6 straps every 5.4 um serve the cells as
+# inside the tile. M7, M8 and M9 run over everything; M7 crosses the tiles'
+# M6 supply pins, and the bumps land on M9.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0

@@ -1,7 +1,7 @@
 # rast_top placement settings
 
-# The strip and the channels hold about a fifth of the core in rows, so the
-# density is set for the cells to spread over the strip.
+# Cells go in the strip alone, a fifth of the core, so a low target density
+# spreads them over all of it.
 set place_density 0.55
 set_routing_layers -signal M2-M7 -clock M4-M7
 
