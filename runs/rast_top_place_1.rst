@@ -5,7 +5,7 @@ The top went from RTL to a placed database with scan flops at the slow
 corner (SS, 0.63 V, 100 C), with ideal clocks, 5% derates and 20 ps of setup
 uncertainty. The eight tiles are timed and placed by the views of the tile's
 placement run 1 in ``build/rast_tile/views`` (ideal clocks). The flow and RTL
-are those of commit 5510a3b, exported with ``git archive`` because the working
+are those of commit 96c600a, exported with ``git archive`` because the working
 tree held other engineers' edits, with ``build/`` pointing at the shared build
 folder::
 
@@ -17,8 +17,8 @@ Results
 -------
 
 The floorplan check passes and every path that the floorplan sets meets, but
-setup misses by 94.5 ps inside the feeders and by up to 44.9 ps on the splat
-input ports.
+setup misses by 113.4 ps inside the feeders and by up to 8.7 ps on the splat
+and pixel ports.
 
 ======================  ====================================================
 Figure                  Value
@@ -27,13 +27,13 @@ Synthesis               57,671 cells, 10,209 flops, no SLVT
 Tile                    181.44 x 90.72 um
 Die                     377.14 x 522.72 um, strip 120.15 um
 Channels                9.96 um between the columns, 9.99 um between rows
-Placed cells            81,253 with 2,061 taps and 4,214 end caps,
-                        10,779 um2, 18,345 SLVT (22.6%)
-Strip utilization       38.2% of the strip's rows
-Global placement        final overflow 0.095, top 5% of routing 1.08 of
-                        the target horizontally and 0.90 vertically
-Worst setup slack       -94.5 ps (TNS -40.6 ns, 1,153 ends)
-Worst hold slack        +41.7 ps, ideal clocks
+Placed cells            78,723 with 2,061 taps and 4,214 end caps,
+                        10,482 um2, 19,559 SLVT (24.8%)
+Strip utilization       37.1% of the strip's rows
+Global placement        final overflow 0.096, top 5% of routing 1.16 of
+                        the target horizontally and 0.83 vertically
+Worst setup slack       -113.4 ps (TNS -49.9 ns, 1,250 ends)
+Worst hold slack        +29.2 ps, ideal clocks
 Power grid              VDD and VSS each fully connected (check_power_grid)
 ======================  ====================================================
 
@@ -44,7 +44,7 @@ The floorplan check reports::
   ok: 5 SRAM pairs checked on the south edge
   ok: 519 pins checked for edge and layer
   ok: no signal above M7, supply straps on M7 to M9
-  figures: strip rows 27491 um2 at 38.2%, core with macros 80.9%
+  figures: strip rows 27491 um2 at 37.1%, core with macros 80.7%
   check_top_floorplan: PASS
 
 On a copy of this DEF with ``u_tile_e1`` turned to R0, ``u_tile_e2`` moved
@@ -63,24 +63,25 @@ Worst paths
 -----------
 
 The worst endpoints are the feeder lanes' partial products, such as
-``u_front.u_feeder.u_lanes.g_lane[7].partial[64]`` at -94.5 ps. These paths
+``u_front.u_feeder.u_lanes.g_lane[11].partial[69]`` at -113.4 ps. These paths
 run through about 34 cells with loads under 10 fF, so the miss is logic
 depth, which synthesis had already reported (clock missed by 298 ps by its
-estimate). Next come ``splat_first`` to ``u_front.u_splat_input.splat_ready``
-(-44.9 ps) and to ``tile_opened`` (-26.8 ps), because the 310 ps outside the
-block leave about 320 ps for ten levels of logic.
+estimate). The port paths come next: ``splat_first`` to
+``u_front.u_splat_input.tile_opened`` misses by 8.7 ps and ``pix_ready`` to
+``u_back.tiles_in_back`` by 8.2 ps, because 310 ps and 275 ps outside the
+block leave little for the logic behind those inputs.
 
 The paths that the floorplan sets all meet:
 
 =========================================  ==========
 Path                                       Slack (ps)
 =========================================  ==========
-Feeder to column entry registers           +180.9
-Entry registers to tile 0 ``term_in``      +342.9
-Tile to tile (drain hop, worst)            +21.5
-Tile 0 ``drain_out`` to the back           +213.0
-SRAM inputs (``ce_in``, worst)             +26.5
-SRAM outputs to the list buffer            +104.4
+Feeder to column entry registers           +188.9
+Entry registers to tile 0 ``term_in``      +349.8
+Tile to tile (drain hop, worst)            +17.4
+Tile 0 ``drain_out`` to the back           +93.8
+SRAM inputs (``wd_in``, worst)             +48.3
+SRAM outputs to the list buffer            +131.4
 =========================================  ==========
 
 Cause and fix
@@ -97,35 +98,40 @@ inputs span x 66 to 121 um in the west column and 256 to 312 um in the east,
 and the drain outputs 125 to 149 um and 228 to 253 um.
 
 That left the feeders 269 ps short. Repair may now use SLVT cells on late
-paths, as in the tile, while synthesis still uses none.
+paths, as in the tile, while synthesis still uses none. Last, the M5 and M6
+straps were set to the tile's 5.4 um pitch, which halved the vias that
+pdngen could not place at the SRAM edges. Its effect on timing is within the
+spread that any change of the placement brings.
 
-=============================  ==========  ==========  =================
-Run                            WNS (ps)    TNS (ns)    Drain to back (ps)
-=============================  ==========  ==========  =================
-2bcf03e, no guides, no SLVT    -268.2      -255.7      -5.7
-927d649, guides, no SLVT       -269.3      -250.6      +178.0
-5510a3b, guides, SLVT          -94.5       -40.6       +213.0
-=============================  ==========  ==========  =================
+===============================  ==========  ==========  =================
+Run                              WNS (ps)    TNS (ns)    Drain to back (ps)
+===============================  ==========  ==========  =================
+2bcf03e, no guides, no SLVT      -268.2      -255.7      -5.7
+927d649, guides, no SLVT         -269.3      -250.6      +178.0
+5510a3b, guides, SLVT            -94.5       -40.6       +213.0
+96c600a, straps as in the tile   -113.4      -49.9       +93.8
+===============================  ==========  ==========  =================
 
 Open and unchecked
 ------------------
 
-* Setup fails by 94.5 ps in the feeders and by up to 44.9 ps on the splat
-  input ports. Both need RTL changes.
-* 22.6% of the cells are SLVT. Their leakage against the idle power limit
+* Setup fails by 113.4 ps in the feeders, which needs an RTL change, and by
+  under 9 ps on two port paths.
+* 24.8% of the cells are SLVT. Their leakage against the idle power limit
   was not estimated.
-* pdngen left 219 M4-to-M5 vias out where an M5 strap only grazes an SRAM's
-  edge (PDN-0110), and removed 110 more (PDN-0195). Every SRAM bar still
-  connects through the other straps, and both nets pass check_power_grid.
+* pdngen left 109 M4-to-M5 vias out where an M5 strap only grazes an SRAM's
+  edge (PDN-0110). Every SRAM bar still connects through the other straps,
+  and both nets pass check_power_grid.
   IR drop was not analysed.
 * The top's scan chains are not stitched. The flow's stitcher cuts chains by
   location, while the top's 64 ``core_clk`` chains must each continue into a
   tile chain and chain 64 must hold the ``apb_clk`` flops.
 * The tile's clock-to-output of about 470 ps includes its own tree, so the
   hop paths will change once the top's tree feeds the tiles early.
-* An early sign-off run of both SDC files on this layout, with a scratch
-  configuration that names the tile's RTL as its model, passed lock, taps,
-  constrained and exceptions. Its sdc check failed on the derate item: it
+* An early sign-off run of both SDC files on the placed layout of commit
+  927d649 (the SDC has not changed since), with a scratch configuration that
+  names the tile's RTL as its model, passed lock, taps, constrained and
+  exceptions. Its sdc check failed on the derate item: it
   takes the eight tiles for macros with a typical view only, although slow and
   fast views were given, and asks for 10% on them. The SDC derates only the
   SRAMs by 10%.
