@@ -4,8 +4,10 @@
 // FP16 exponent. The Q, B and C coefficients pass in three consecutive
 // cycles and share the shifters and the sixteen lane adders. Sums are kept
 // modulo 2^76, which holds every true term exactly, and are saturated last.
-// A lane first forms K1 x + K2 x^2 from base-4 digits of x and x^2, with the
-// triples 3 K1 and 3 K2 made once, and then adds K0 in a stage of its own.
+// A lane takes K0 and the multiples of K1 and K2 for the base-4 digits of x
+// and x^2 (the triples 3 K1 and 3 K2 are made once) and reduces them to two
+// rows in carry-save form. The next stage adds the rows and checks the upper
+// bits for saturation without waiting for their carries.
 module rast_term_lanes (
   input  logic                    clk,
 
@@ -33,6 +35,7 @@ module rast_term_lanes (
   localparam int WIDTH = 76;
   localparam int FRACTION = 22;
   localparam int PARTIAL = 71;
+  localparam int UPPER = WIDTH - FRACTION - 18;
 
   // One base-4 digit of a constant times a coefficient, from the coefficient
   // and its triple
@@ -48,6 +51,31 @@ module rast_term_lanes (
       3: return triple <<< (2 * digit);
       default: return '0;
     endcase
+  endfunction
+
+  // Three rows to two, carries moved up a place
+  function automatic logic [2*WIDTH-1:0] compress(
+    input logic [WIDTH-1:0] a,
+    input logic [WIDTH-1:0] b,
+    input logic [WIDTH-1:0] c
+  );
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[WIDTH-2:0], 1'b0, sum};
+  endfunction
+
+  // Whether a + b equals k modulo 2^UPPER. If it does, the carry into each
+  // bit follows from the bit below alone, so no carry has to ripple.
+  function automatic logic sum_equals(
+    input logic [UPPER-1:0] a,
+    input logic [UPPER-1:0] b,
+    input logic [UPPER-1:0] k
+  );
+    logic [UPPER-1:0] carry;
+    carry = {((a & b) | ((a | b) & ~k)), 1'b0};
+    return (a ^ b ^ k) == carry;
   endfunction
 
   logic [4:0]               shift;
@@ -66,12 +94,15 @@ module rast_term_lanes (
   logic signed [66:0]       k1_triple;
   logic signed [50:0]       k2;
   logic signed [52:0]       k2_triple;
-  logic signed [WIDTH-1:0]  partial_k0;
 
   logic [15:0][17:0]        lane_field;
-  logic [15:0]              lane_negative;
-  logic [15:0]              lane_upper_zero;
-  logic [15:0]              lane_upper_ones;
+  logic [15:0]              lane_carry;
+  logic [15:0][1:0]         lane_negative;
+  logic [15:0][1:0]         lane_upper_zero;
+  logic [15:0][1:0]         lane_upper_ones;
+  logic                     negative;
+  logic                     upper_zero;
+  logic                     upper_ones;
 
   // Kind select
   // Every source is pre-shifted so that the variable shift is the exponent
@@ -114,50 +145,81 @@ module rast_term_lanes (
     k1_triple <= 67'(slot2) + (67'(slot2) <<< 1) + 67'(slot3) + (67'(slot3) <<< 1);
     k2 <= slot4;
     k2_triple <= 53'(slot4) + (53'(slot4) <<< 1);
-    partial_k0 <= k0;
   end
 
   // Lane sums
   for (genvar x = 0; x < 16; x++) begin : g_lane
-    logic signed [PARTIAL-1:0] partial_next;
-    logic signed [PARTIAL-1:0] partial;
-    logic signed [WIDTH-1:0]   sum;
+    logic [6:0][WIDTH-1:0]   operand;
+    logic [2*WIDTH-1:0]      level1_a;
+    logic [2*WIDTH-1:0]      level1_b;
+    logic [2*WIDTH-1:0]      level2;
+    logic [2*WIDTH-1:0]      level3;
+    logic [2*WIDTH-1:0]      level4;
+    logic [WIDTH-1:0]        row_sum;
+    logic [WIDTH-1:0]        row_carry;
+    logic [FRACTION+18:0]    low;
+    logic [UPPER-1:0]        upper_sum;
+    logic [UPPER-1:0]        upper_carry;
+    logic [UPPER-1:0]        upper_plain;
+    logic [UPPER-1:0]        upper_plus;
 
-    assign partial_next = multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 0)
-                        + multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 1)
-                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 0)
-                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 1)
-                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 2)
-                        + multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 3);
+    assign operand[0] = WIDTH'(multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 0));
+    assign operand[1] = WIDTH'(multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 1));
+    assign operand[2] = WIDTH'(multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 0));
+    assign operand[3] = WIDTH'(multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 1));
+    assign operand[4] = WIDTH'(multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 2));
+    assign operand[5] = WIDTH'(multiple(PARTIAL'(k2), PARTIAL'(k2_triple), x * x, 3));
+    assign operand[6] = k0;
+
+    // Carry-save rows
+    assign level1_a = compress(operand[0], operand[1], operand[2]);
+    assign level1_b = compress(operand[3], operand[4], operand[5]);
+    assign level2 = compress(level1_a[WIDTH-1:0], level1_a[2*WIDTH-1:WIDTH], level1_b[WIDTH-1:0]);
+    assign level3 = compress(level2[WIDTH-1:0], level2[2*WIDTH-1:WIDTH], level1_b[2*WIDTH-1:WIDTH]);
+    assign level4 = compress(level3[WIDTH-1:0], level3[2*WIDTH-1:WIDTH], operand[6]);
 
     always_ff @(posedge clk) begin
-      partial <= partial_next;
+      row_sum <= level4[WIDTH-1:0];
+      row_carry <= level4[2*WIDTH-1:WIDTH];
     end
 
-    assign sum = partial_k0 + WIDTH'(partial);
+    // Rows added, upper bits checked
+    // The field and the carry into the upper bits come from the low 40 bits.
+    // The sign and the all-zeros and all-ones tests of the upper bits are
+    // kept for both values of that carry, and the saturation picks one, so
+    // the upper bits never wait for the low sum.
+    assign low = (FRACTION+19)'(row_sum[FRACTION+17:0]) + (FRACTION+19)'(row_carry[FRACTION+17:0]);
+    assign upper_sum = row_sum[WIDTH-1:FRACTION+18];
+    assign upper_carry = row_carry[WIDTH-1:FRACTION+18];
+    assign upper_plain = upper_sum + upper_carry;
+    assign upper_plus = upper_sum + upper_carry + 1'b1;
 
     always_ff @(posedge clk) begin
-      lane_field[x] <= sum[FRACTION+17:FRACTION];
-      lane_negative[x] <= sum[WIDTH-1];
-      lane_upper_zero[x] <= ~(|sum[WIDTH-1:FRACTION+18]);
-      lane_upper_ones[x] <= &sum[WIDTH-1:FRACTION+18];
+      lane_field[x] <= low[FRACTION+17:FRACTION];
+      lane_carry[x] <= low[FRACTION+18];
+      lane_negative[x] <= {upper_plus[UPPER-1], upper_plain[UPPER-1]};
+      lane_upper_zero[x] <= {sum_equals(upper_sum, upper_carry, '1), sum_equals(upper_sum, upper_carry, '0)};
+      lane_upper_ones[x] <= {sum_equals(upper_sum, upper_carry, ~UPPER'(1)), sum_equals(upper_sum, upper_carry, '1)};
     end
   end
 
   // Saturation
   always_comb begin
     for (int x = 0; x < 16; x++) begin
+      negative = lane_negative[x][lane_carry[x]];
+      upper_zero = lane_upper_zero[x][lane_carry[x]];
+      upper_ones = lane_upper_ones[x][lane_carry[x]];
       if (saturate_unsigned) begin
-        if (lane_upper_zero[x]) begin
+        if (upper_zero) begin
           term[x] = lane_field[x];
         end else begin
-          term[x] = lane_negative[x] ? 18'h00000 : 18'h3FFFF;
+          term[x] = negative ? 18'h00000 : 18'h3FFFF;
         end
       end else begin
-        if ((lane_upper_zero[x] & ~lane_field[x][17]) | (lane_upper_ones[x] & lane_field[x][17])) begin
+        if ((upper_zero & ~lane_field[x][17]) | (upper_ones & lane_field[x][17])) begin
           term[x] = lane_field[x];
         end else begin
-          term[x] = lane_negative[x] ? 18'h20000 : 18'h1FFFF;
+          term[x] = negative ? 18'h20000 : 18'h1FFFF;
         end
       end
     end
