@@ -23,3 +23,38 @@ endef
 
 # Versions go into the stamps, so a new tool redoes the stages
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1) $(shell $(ROUTER_TOOL) -version 2>&1 | head -1)
+
+# Checks of flow/checks.mk: eqcheck for equivalence, poppy as the simulator
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# run_synth_stages DIR: synthesis of the level once more, with the inner
+# stages that guide eqcheck in DIR/stages
+define run_synth_stages
+mkdir -p $(1)/logs
+RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" KEEP_MODULES="$(KEEP_MODULES)" SDC=$(SDC) \
+  BUILD=$(1) STAGES_DIR=$(1)/stages \
+  $(SYNTH_TOOL) tools/eqcheck/synth_stages.tcl > $(1)/logs/synth.log 2>&1 || { tail -30 $(1)/logs/synth.log; exit 1; }
+endef
+
+# run_write_netlist CHECKPOINT NETLIST: Verilog of a router checkpoint
+define run_write_netlist
+mkdir -p $(dir $(2))
+CHECKPOINT=$(1) NETLIST=$(2) $(ROUTER_TOOL) -exit -no_splash -threads $(THREADS) tools/eqcheck/write_netlist.tcl \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# run_equiv NETLIST STAGES WORK: the netlist against the level's RTL
+define run_equiv
+RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" THREADS=$(THREADS) \
+  EQUIV_TOOL=$(EQUIV_TOOL) REF_TOOL=$(SYNTH_TOOL) tools/eqcheck/equiv.sh $(LEVEL) $(1) $(2) $(3)
+endef
+
+# run_sim TOP LOG FILES: a testbench in four states; it passes only with a
+# zero exit and its own PASS line
+define run_sim
+mkdir -p $(dir $(2))
+$(SIM_TOOL) sim -nospecify --threads $(THREADS) --top $(1) $(3) > $(2) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL) ' $(2) || { tail -20 $(2); echo "FAIL $(1): no result line in $(2)"; }; \
+  grep -q '^PASS ' $(2) && test $$status -eq 0
+endef

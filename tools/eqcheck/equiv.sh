@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# eqcheck of a netlist against the level's RTL: equiv.sh LEVEL NETLIST STAGES WORK
+# RTL_FILES, BLACKBOXES, THREADS, EQUIV_TOOL and REF_TOOL come from the environment.
+set -uo pipefail
+
+level=$1
+netlist=$(realpath "$2")
+stages=$(realpath "$3")
+root=$(pwd)
+job=$root/tools/eqcheck/$level.job
+label="equiv $level $(basename "$netlist")"
+
+fail() {
+  echo "FAIL $label: $*"
+  exit 1
+}
+
+[[ -f $job ]] || fail "no job file $job"
+[[ -f $netlist ]] || fail "no netlist $netlist"
+[[ -f $stages/hints.lec ]] || fail "no stage files in $stages"
+
+# eqcheck refuses links in its paths and inputs in its own folder, so it
+# runs in the real build folder with the inputs one level below
+mkdir -p "$4"
+work=$(realpath "$4")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+
+mapfile -t libraries < <(tclsh tools/eqcheck/liberty_files.tcl "$level")
+(( ${#libraries[@]} > 0 )) || fail "no liberty files"
+
+# Reference without the scan outputs, which synthesis ties and the
+# placement stitches
+ref_args=(--top "$level" --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v")
+for library in "${libraries[@]}"; do
+  ref_args+=(--lib "$library")
+done
+for box in ${BLACKBOXES:-}; do
+  ref_args+=(--blackbox "$box")
+done
+"${REF_TOOL:-gatesyn}" ref "${ref_args[@]}" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; fail "reference not written"; }
+
+python3 tools/eqcheck/drop_ports.py "$netlist" "$work/in/net.v" "$level" scan_out || fail "netlist copy"
+cp -r "$stages" "$work/in/stages"
+
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  cat "$job"
+  echo "liberty_files: [$(IFS=,; echo "${libraries[*]}" | sed 's/,/, /g')]"
+  echo "hints: ['in/stages']"
+  echo "threads: ${THREADS:-4}"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$work/job.yaml"
+
+start=$(date +%s)
+(cd "$work" && "${EQUIV_TOOL:-eqcheck}" --config job.yaml > eqcheck.out 2>&1)
+status=$?
+seconds=$(( $(date +%s) - start ))
+verdict=$(grep -h 'Verdict:' "$work/eqcheck.out" | tail -1 | sed 's/.*Verdict: //')
+
+# Only exit 0 is a proof; 2 is no answer
+if (( status == 0 )); then
+  echo "PASS $label: equivalent to the RTL in $seconds s"
+  echo "  $verdict"
+  exit 0
+fi
+tail -12 "$work/eqcheck.out"
+fail "exit $status after $seconds s: ${verdict:-no verdict}"
