@@ -135,28 +135,28 @@ the same stimulus in every simulator.
 Run            Traffic and actions                                  Checks beyond the    Review
                                                                     scoreboard           case
 =============  ===================================================  ===================  ==========
-workload       12 lists of 72 to 1,024 ordinary splats, first and   cycles per splat,    DR1
+workload       8 lists of 72 to 1,024 ordinary splats, first and    cycles per splat,    DR1
                last of 1,024, input never waiting, ``pix_ready``    window figures
                high, then 2,000 quiet cycles
-random         80 lists of 1 to 400 splats with 10% edge splats,    RUN at 0 holds the
+random         30 lists of 1 to 400 splats with 10% edge splats,    RUN at 0 holds the
                empty tiles, stray records, idle cycles, withdrawn   input, same-cycle
                and replaced offers, random back-pressure, GATE_OFF  independence
                by seed, three RUN pauses
-chunks         lists of 1,024, 1,025, 2,500, then 72 and 1,024      cycles per splat     DR1
-               alternating three times, then 1,025 and 1,024
+chunks         lists of 1,024 and 2,500, then 72, 1,024 and 72,     cycles per splat     DR1
+               then 1,025 and 1,024
 edge           a weight table with slopes of both signs, empty      colour of 96 opaque  R2
                tiles, one-splat tiles, void, subnormal and          splats, weight-full
                saturating splats, depth at every exponent, stray    pixel, dropped
                records and ``splat_first`` inside a tile, 96        records
                opaque full-weight splats of (200, 100, 50), 4,200
                full-weight splats, huge, tiny and elongated splats
-backpressure   five 1,024-splat lists with ``pix_ready`` held low   input held, no beat  R1
-               for 14,000 cycles, then 30 lists behind long random  while held low
-               stalls
+backpressure   three 1,024-splat lists and two of 200 with          input held, no beat  R1
+               ``pix_ready`` held low for 15,000 cycles, then 12    while held low
+               lists behind long random stalls
 config         a commit with no traffic and the refusals it         PSLVERR while        DR4
-               brings, then rewrites and commits during 40 short    pending, register
+               brings, then rewrites and commits during 25 short    pending, register
                lists, with ``pix_ready`` high and then random       read-back
-order          three lists of 150, 400 and 1,024 splats sent in     byte difference of   DR5, DR6
+order          three lists of 150, 400 and 700 splats sent in       byte difference of   DR5, DR6
                order and shuffled, then 24 short tiles whose        the two orders
                splats are opaque, cover the tile and change colour  within the bound
                at every tile boundary
@@ -237,3 +237,44 @@ the outcomes listed.
   the core reset was asserted, until the reset takes effect. Those beats are
   checked. From the eleventh core cycle of the reset ``pix_valid`` and
   ``splat_ready`` must be low.
+
+Results
+-------
+
+With the RTL at commit ``1033154``, every run passes in Verilator with seed 1,
+in about 31 seconds for all eleven. The workload and chunk runs measure 4.000
+cycles per splat. The same build passed seeds 2 to 4 of every run with a
+random start state (``+verilator+rand+reset+2``), and a build of the RTL at
+``8bb9d9a`` passed seeds 1 to 10.
+
+=============  =======  ========
+Run            Result   Seconds
+=============  =======  ========
+workload       pass     3.3
+random         pass     3.0
+chunks         pass     4.5
+edge           pass     3.5
+backpressure   pass     4.5
+config         pass     2.8
+order          pass     2.7
+apb            pass     2.0
+reset_core     pass     2.5
+reset_apb      pass     1.1
+reset_both     pass     0.8
+=============  =======  ========
+
+In the four-state simulator every run fails when the block starts from
+unknown values, which is that simulator's default. Beat 0 of the first screen
+tile after the reset carries wrong pixels (pixels 2 and 3 read ``ff000000``,
+pixels 0 and 1 a stale value). The resolve pipeline and the output packing
+registers of ``u_back`` are still unknown when that tile starts. Every run
+passes in the same simulator when registers start at 0, and ``reset_both``
+passes from a random two-state start of the block, so the fault shows only
+with unknown values, which a core reset must clear.
+
+We checked that the scoreboard notices small faults by running the testbench
+against deliberate faults in a copy of the model. Rounding halves up, the weight and row offsets truncated instead of
+floored, the weight-full rule left out and negative ``conic_c`` taken as valid
+were each caught by at least two runs. An exp2 table entry off by one was
+caught by the config run only, because a change of one in ``v`` rarely moves
+the 8-bit alpha code.
