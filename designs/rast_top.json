@@ -58,7 +58,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=chunks +seed=1",
+      "+test=edge +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=config +seed=1",
+      "+test=order +seed=1",
+      "+test=apb +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_apb +seed=1",
+      "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/spec.rst",
