@@ -1,0 +1,50 @@
+# Checks of the netlists and the RTL: make equiv|scan-shift LEVEL=..., make xcheck
+
+CHECKS := build/checks/$(LEVEL)
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: equiv scan-shift xcheck
+
+# Netlist of a router checkpoint, without taps
+$(CHECKS)/%.v: $(BUILD)/%.odb
+	$(call run_write_netlist,$<,$@)
+
+# Equivalence of the synthesized netlist (EQUIV_STAGE=synth) or of a
+# checkpoint's (3_place, 6_final) with the RTL, scan held off. The stage
+# files that guide the proof come from a second synthesis of the same RTL.
+EQUIV_STAGE ?= synth
+EQUIV_NETLIST ?= $(if $(filter synth,$(EQUIV_STAGE)),$(BUILD)/synth.v,$(CHECKS)/$(EQUIV_STAGE).v)
+
+$(CHECKS)/synth/stages/hints.lec: $(RTL_FILES) $(SDC) tools/synth.tcl tools/eqcheck/synth_stages.tcl
+	rm -rf $(CHECKS)/synth
+	$(call run_synth_stages,$(CHECKS)/synth)
+
+equiv: $(EQUIV_NETLIST) $(CHECKS)/synth/stages/hints.lec
+	@cmp -s $(CHECKS)/synth/synth.v $(BUILD)/synth.v \
+	  && echo "the flow's netlist $(BUILD)/synth.v matches the synthesis of this RTL" \
+	  || echo "note: $(BUILD)/synth.v differs from a synthesis of this RTL"
+	$(call run_equiv,$(EQUIV_NETLIST),$(CHECKS)/synth/stages,$(CHECKS)/equiv_$(EQUIV_STAGE))
+
+# Scan shift through every chain of the stitched netlist. The chain table
+# (scan_chains.svh) is generated from the netlist next to the simulation copy.
+SCAN_STAGE ?= 3_place
+SCAN_NETLIST ?= $(CHECKS)/$(SCAN_STAGE).v
+SCAN_CHAINS_rast_tile := 8
+SCAN_OUT ?= $(CHECKS)/scan
+
+scan-shift: $(SCAN_NETLIST)
+	@test -f tb/scan/$(LEVEL)_scan_tb.sv || { echo "FAIL scan shift: no testbench for $(LEVEL)"; exit 1; }
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_OUT) --chains $(SCAN_CHAINS_$(LEVEL))
+	$(call run_sim,$(LEVEL)_scan_tb,$(SCAN_OUT)/sim.log,-I $(SCAN_OUT) $(CELL_MODELS) \
+	  $(SCAN_OUT)/netlist_rvt.v tb/scan/$(LEVEL)_scan_tb.sv)
+
+# Unknown control outputs of the top's RTL after both resets; XCHECK_RTL
+# takes another copy of the RTL
+XCHECK_RTL ?= $(RTL_FILES_rast_top)
+XCHECK_OUT ?= build/checks/xcheck
+
+xcheck:
+	$(call run_sim,rast_top_xcheck_tb,$(XCHECK_OUT)/sim.log,$(XCHECK_RTL) tb/models/fakeram_256x128.sv \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/xcheck/rast_top_xcheck_tb.sv)
