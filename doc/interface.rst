@@ -57,9 +57,11 @@ both. While a screen tile is open, ``splat_first`` and ``splat_tile`` are not
 read. A record that arrives while no screen tile is open and has no
 ``splat_first`` is taken and dropped.
 
-``splat_ready`` is low while both list banks are full or closed, while
-``CTRL.RUN`` is 0, and while the core domain is in reset. Otherwise it is
-high. ``pix_valid`` is low in reset.
+``splat_ready`` is low while both list banks are full or closed and the
+input register already holds a record, while ``CTRL.RUN`` is 0, and while the
+core domain is in reset. Otherwise it is high. The input register holds one
+record ahead of the banks, so one more record is taken after the last bank
+closes. ``pix_valid`` is low in reset.
 
 Port timing
 ~~~~~~~~~~~
