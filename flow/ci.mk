@@ -1,8 +1,10 @@
-# Landing checks: the sign-off command's function checks, the flow at full
-# size as far as it goes at both levels, early sign-off on each placed layout
-# and the floorplan checks
+# Landing checks: the sign-off command's function checks and mutants, the
+# flow at full size as far as it goes at both levels, early sign-off on each
+# placed layout and the floorplan checks. The function checks and the flow
+# share no files, so `make -j2 ci` runs them side by side.
 
 CI_THREADS ?= 8
+CI_SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan
@@ -10,17 +12,22 @@ SIGNOFF_OUT := build/signoff
 ci: ci-function ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/rast_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/rast_tile.toml --only lock,design --out $(SIGNOFF_OUT)/ci_tile_function
+	signoff run signoff/rast_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/rast_tile.toml --only lock,design -j $(CI_SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_tile_function
 
 ci-flow:
 	$(MAKE) place views LEVEL=rast_tile THREADS=$(CI_THREADS)
 	$(MAKE) place LEVEL=rast_top THREADS=$(CI_THREADS)
 
 ci-early: ci-flow
-	signoff run signoff/rast_tile.toml --early build/rast_tile/3_place.def --out $(SIGNOFF_OUT)/ci_tile_early
-	signoff run signoff/rast_top.toml --early build/rast_top/3_place.def --out $(SIGNOFF_OUT)/ci_top_early
+	signoff run signoff/rast_tile.toml --early build/rast_tile/3_place.def -j $(CI_SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_tile_early
+	signoff run signoff/rast_top.toml --early build/rast_top/3_place.def -j $(CI_SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan LEVEL=rast_tile
-	$(MAKE) check-floorplan LEVEL=rast_top
+	DEF=build/rast_top/3_place.def openroad -exit -no_splash -threads $(CI_THREADS) \
+	  scripts/check_top_floorplan.tcl
