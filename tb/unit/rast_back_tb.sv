@@ -194,6 +194,9 @@ module rast_back_tb;
   int  stall_left;
   bit  flags_enabled;
   bit  held;
+  bit  reset_sampled;
+  bit  reset_once;
+  int  wait_limit;
   logic [127:0] held_data;
   logic         held_first;
   logic         held_last;
@@ -289,7 +292,7 @@ module rast_back_tb;
     if (held && !core_reset) begin
       if (!pix_valid || pix_data !== held_data || pix_first !== held_first || pix_last !== held_last || pix_tile !== held_tile) begin
         $error("cycle %0d: output changed before it was taken", cycle);
-        errors <= errors + 1;
+        errors++;
       end
     end
     held <= pix_valid && !pix_ready && !core_reset;
@@ -302,10 +305,10 @@ module rast_back_tb;
     if (pix_valid && pix_ready) begin
       if (tiles_done >= flags_sent) begin
         $error("cycle %0d: beat with no tile flagged", cycle);
-        errors <= errors + 1;
+        errors++;
       end else if (pix_data !== expected[tiles_done][beat_count] || pix_first !== (beat_count == 0) || pix_last !== (beat_count == 63) || pix_tile !== indices[tiles_done]) begin
         $error("cycle %0d: tile %0d beat %0d got %h first %b last %b tile %h, expected %h tile %h", cycle, tiles_done, beat_count, pix_data, pix_first, pix_last, pix_tile, expected[tiles_done][beat_count], indices[tiles_done]);
-        errors <= errors + 1;
+        errors++;
       end
       if (beat_count == 63) begin
         beat_count <= 0;
@@ -318,20 +321,29 @@ module rast_back_tb;
     // tile_sent one cycle after a pix_last beat is taken
     if (!core_reset && tile_sent !== (tiles_done > 0 && beat_count == 0 && tiles_held != tiles_done)) begin
       $error("cycle %0d: tile_sent %b", cycle, tile_sent);
-      errors <= errors + 1;
+      errors++;
     end
     tiles_held <= tiles_done;
 
     // flag_allowed follows the number of tiles between flag and last beat
     if (!core_reset && flag_allowed !== (flags_sent - int'(tile_flagged) - tiles_done < 2)) begin
       $error("cycle %0d: flag_allowed %b with %0d tiles in the back", cycle, flag_allowed, flags_sent - tiles_done);
-      errors <= errors + 1;
+      errors++;
     end
 
-    if (core_reset && pix_valid) begin
+    // The back registers pix_valid, so it falls at the first edge that
+    // samples the reset. Every control output is known once a reset ends.
+    if (reset_sampled && pix_valid) begin
       $error("cycle %0d: pix_valid in reset", cycle);
-      errors <= errors + 1;
+      errors++;
     end
+    if (reset_once && !core_reset && $isunknown({pix_valid, pix_first, pix_last, flag_allowed, tile_sent})) begin
+      $error("cycle %0d: unknown control output: pix_valid %b pix_first %b pix_last %b flag_allowed %b tile_sent %b",
+             cycle, pix_valid, pix_first, pix_last, flag_allowed, tile_sent);
+      errors++;
+    end
+    reset_sampled <= core_reset;
+    reset_once <= reset_once || core_reset;
   end
 
   task automatic run_tiles(int mode, int first_tile, int count);
@@ -396,12 +408,21 @@ module rast_back_tb;
     restart(1, 0);
     flags_enabled <= 1'b1;
     repeat (400) @(posedge clk);
+
+    // Reset lands on a beat that is waiting to be taken
+    wait_limit = cycle + 4000;
+    do begin
+      @(negedge clk);
+    end while (!(pix_valid === 1'b1 && pix_ready === 1'b0) && cycle < wait_limit);
+    if (cycle >= wait_limit) begin
+      $error("no waiting beat to reset on");
+      errors++;
+    end
     flags_enabled <= 1'b0;
     core_reset <= 1'b1;
-    @(posedge clk);
-    #0;
-    if (pix_valid) begin
-      $error("pix_valid high after reset");
+    @(negedge clk);
+    if (pix_valid !== 1'b0) begin
+      $error("pix_valid %b after the first edge of reset", pix_valid);
       errors++;
     end
     run_tiles(0, 22, 2);
