@@ -116,9 +116,17 @@ module rast_regs_apb (
   always_ff @(posedge clk) begin
     if (state == REQUEST && acknowledge_seen) begin
       apb_prdata <= response_data;
-      apb_pslverr <= response_error;
     end else if ((state == REQUEST && core_in_reset) || state == HOLD) begin
       apb_prdata <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      apb_pslverr <= 1'b0;
+    end else if (state == REQUEST && acknowledge_seen) begin
+      apb_pslverr <= response_error;
+    end else if ((state == REQUEST && core_in_reset) || state == HOLD) begin
       apb_pslverr <= 1'b1;
     end
   end
