@@ -25,14 +25,28 @@ ifeq ($(LEVEL),rast_top)
 COMMON += build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_ss.lib
 endif
 
-.PHONY: synth floorplan pdn place views check-floorplan image rtl-files \
-        tile-place top-place tile-picture clean-level FORCE
+.PHONY: synth floorplan pdn place cts route finish gds views check-floorplan image \
+        rtl-files tile-place top-place tile-picture tile-routed-picture clean-level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL).lef
+
+# Views come from the finished layout; VIEW_SOURCE=3_place gives early ones
+# from the placement, with ideal clocks
+VIEW_SOURCE ?= 6_final
+export VIEW_SOURCE
+VIEW_INPUTS := $(BUILD)/$(VIEW_SOURCE).odb \
+  $(if $(filter 6_final,$(VIEW_SOURCE)),$(foreach corner,ss tt ff,$(BUILD)/6_final_$(corner).spef))
+
+# Detailed routing takes 8 threads unless THREADS is given
+ROUTE_THREADS ?= 8
 
 tile-place:
 	$(MAKE) place LEVEL=rast_tile
@@ -62,8 +76,26 @@ $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/2_pdn.odb $(COMMON) flow/place.tcl \
 	  flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/place.tcl)
 
-$(STAMPS)/views: $(BUILD)/3_place.odb FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/3_place.odb $(COMMON) flow/views.tcl
+# Stages from the tree on load both corners and report through scripts/
+TIMED_STAGE_FILES := flow/corners.tcl scripts/stage_report.tcl scripts/clock_report.tcl
+ifeq ($(LEVEL),rast_top)
+TIMED_STAGE_FILES += build/rast_tile/views/rast_tile_ff.lib
+endif
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/3_place.odb $(COMMON) $(TIMED_STAGE_FILES) \
+	  flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl tools/hooks/cts.tcl)
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/4_cts.odb $(COMMON) $(TIMED_STAGE_FILES) \
+	  flow/route.tcl $(wildcard flow/$(LEVEL)/route.tcl tools/hooks/route.tcl)
+
+$(STAMPS)/finish: $(BUILD)/5_route.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/5_route.odb $(COMMON) $(TIMED_STAGE_FILES) \
+	  flow/finish.tcl scripts/check_fill.tcl $(wildcard flow/$(LEVEL)/finish.tcl tools/hooks/finish.tcl)
+
+$(STAMPS)/views: $(VIEW_INPUTS) FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(VIEW_SOURCE)" $(VIEW_INPUTS) $(COMMON) flow/views.tcl
 
 # Stages
 $(BUILD)/synth.v $(BUILD)/synth_cells.txt &: $(STAMPS)/synth
@@ -80,9 +112,36 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place_timing.rpt &: $(STAMP
 	$(call run_router,place)
 	@grep -m2 -E '^(wns|tns)' $(BUILD)/3_place_timing.rpt || true
 
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/4_cts_timing.rpt &: $(STAMPS)/cts $(BUILD)/3_place.odb
+	$(call run_router,cts)
+	@head -11 $(BUILD)/4_cts_timing.rpt; cat $(BUILD)/4_cts_clock.rpt
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def: THREADS = $(ROUTE_THREADS)
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route $(BUILD)/4_cts.odb
+	$(call run_router,route)
+	@head -11 $(BUILD)/5_route_global.rpt; tail -2 $(BUILD)/5_route_global.rpt
+
+FINAL_SPEF := $(foreach corner,ss tt ff,$(BUILD)/6_final_$(corner).spef)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(FINAL_SPEF) &: $(STAMPS)/finish $(BUILD)/5_route.odb
+	$(call run_router,finish)
+	@head -11 $(BUILD)/6_final_timing.rpt; cat $(BUILD)/6_final_clock.rpt
+
+# Layout with the cells' own GDS, merged by KLayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
 # Abstract and timing views, each corner in a session of its own
-$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_ss.lib $(BUILD)/views/$(LEVEL)_ff.lib &: $(STAMPS)/views $(BUILD)/3_place.odb
+$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_ss.lib $(BUILD)/views/$(LEVEL)_tt.lib \
+  $(BUILD)/views/$(LEVEL)_ff.lib &: $(STAMPS)/views $(VIEW_INPUTS)
 	$(call run_router,views,CORNER=SS,_ss)
+	$(call run_router,views,CORNER=TT,_tt)
 	$(call run_router,views,CORNER=FF,_ff)
 
 # Checks and pictures
@@ -95,9 +154,10 @@ IMAGE_STAGE ?= 3_place
 IMAGE ?= $(BUILD)/$(IMAGE_STAGE).png
 HIGHLIGHT_rast_tile := {fill_* blend_* term_out_*} $(foreach lane,0 1 2 3 4 5 6 7,g_lane*$(lane)*.u_lane*)
 HIGHLIGHT ?= $(HIGHLIGHT_$(LEVEL))
+IMAGE_SCRIPT ?= scripts/layout_image.tcl
 image: $(BUILD)/$(IMAGE_STAGE).def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(IMAGE) HIGHLIGHT="$(HIGHLIGHT)" \
-	  openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1
+	  openroad -exit -no_splash $(IMAGE_SCRIPT) > $(BUILD)/logs/image.log 2>&1
 	@test -s $(IMAGE) && echo "wrote $(IMAGE)"
 
 # Small picture of the placed tile for the documents, in 16 colours
@@ -105,5 +165,10 @@ tile-picture:
 	$(MAKE) image LEVEL=rast_tile WIDTH=800
 	convert build/rast_tile/3_place.png -colors 16 -strip PNG8:doc/images/rast_tile_placed.png
 
+# Small picture of the routed tile for the documents
+tile-routed-picture:
+	$(MAKE) image LEVEL=rast_tile IMAGE_STAGE=6_final IMAGE_SCRIPT=scripts/routed_image.tcl WIDTH=640
+	convert build/rast_tile/6_final.png -colors 16 -strip PNG8:doc/images/rast_tile_routed.png
+
 clean-level:
-	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v
+	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef $(BUILD)/*.gds $(BUILD)/synth.v

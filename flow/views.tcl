@@ -1,7 +1,7 @@
 # Abstract and timing views of a level, one corner (CORNER) a session
 set build $::env(BUILD)
 set level $::env(LEVEL)
-set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
 file mkdir $build/views
 
 # The timing model would count the driving cell of the clock port into
@@ -16,9 +16,19 @@ close $fp
 
 set input $build/$view_source.odb
 source flow/common.tcl
-estimate_parasitics -placement
-
 set corner_name [string tolower $corner]
+
+# A finished layout is timed on its extracted wires and its built tree, and
+# the constraints are read again so that port budgets follow the tree
+if {$view_source eq "6_final"} {
+  read_spef $build/6_final_$corner_name.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
 write_timing_model -library_name ${level}_$corner_name -cell_name $level \
   $build/views/${level}_$corner_name.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,33 @@
+# Finishing stage: fillers, extraction and final timing at both corners,
+# final layout, netlist and parasitics
+set input $::env(BUILD)/5_route.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+# Filler cells of the level
+source flow/$level/finish.tcl
+
+filler_placement $filler_cells
+global_connect
+check_placement
+source scripts/check_fill.tcl
+
+# The kit has one set of extraction rules, so every corner takes the same
+# parasitics. Each loaded corner reads its own file, and TT's serves the views.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef $build/6_final_[string tolower $corner].spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final_[string tolower $corner].spef
+}
+
+set report $build/6_final_timing.rpt
+set stage 6_final
+source scripts/stage_report.tcl
+set clock_report $build/6_final_clock.rpt
+source scripts/clock_report.tcl
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells $filler_cells $build/6_final.v

@@ -1,0 +1,10 @@
+# Tile finishing settings
+
+# Decaps and fillers of each Vt, widest first. A gap takes fillers of its
+# neighbours' Vt, so all three flavours are needed.
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${name}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,17 @@
+# Tile routing settings
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+
+# Global routing capacity held back for detailed routing, most on M2 where
+# the rails and pin access crowd. With 0.5 on M2, 0.3 on M3 and 0.2 above,
+# nine edges stayed over capacity, and with 0.1 above one.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M6 0.05
+
+set hold_margin 5
+set route_setup_limit 10
+set route_hold_limit 2
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1]
