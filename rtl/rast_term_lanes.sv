@@ -161,7 +161,7 @@ module rast_term_lanes (
     logic [UPPER-1:0]        upper_sum;
     logic [UPPER-1:0]        upper_carry;
     logic [UPPER-1:0]        upper_plain;
-    logic [UPPER-1:0]        upper_plus;
+    logic [UPPER:0]          upper_plus;
 
     assign operand[0] = WIDTH'(multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 0));
     assign operand[1] = WIDTH'(multiple(PARTIAL'(k1), PARTIAL'(k1_triple), x, 1));
@@ -192,12 +192,13 @@ module rast_term_lanes (
     assign upper_sum = row_sum[WIDTH-1:FRACTION+18];
     assign upper_carry = row_carry[WIDTH-1:FRACTION+18];
     assign upper_plain = upper_sum + upper_carry;
-    assign upper_plus = upper_sum + upper_carry + 1'b1;
+    // The carry-in rides in a spare low bit, so the sum stays a two-operand add
+    assign upper_plus = {upper_sum, 1'b1} + {upper_carry, 1'b1};
 
     always_ff @(posedge clk) begin
       lane_field[x] <= low[FRACTION+17:FRACTION];
       lane_carry[x] <= low[FRACTION+18];
-      lane_negative[x] <= {upper_plus[UPPER-1], upper_plain[UPPER-1]};
+      lane_negative[x] <= {upper_plus[UPPER], upper_plain[UPPER-1]};
       lane_upper_zero[x] <= {sum_equals(upper_sum, upper_carry, '1), sum_equals(upper_sum, upper_carry, '0)};
       lane_upper_ones[x] <= {sum_equals(upper_sum, upper_carry, ~UPPER'(1)), sum_equals(upper_sum, upper_carry, '1)};
     end
