@@ -157,9 +157,17 @@ module rast_tile
   logic [7:0] splat_green;
   logic [7:0] splat_blue;
 
+  // Opacity is cleared in reset, so that idle lanes form a known zero alpha
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      splat_opacity <= '0;
+    end else if (beat_attributes) begin
+      splat_opacity <= term_out_data[ATTR_OPACITY +: ALPHA_WIDTH];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat_attributes) begin
-      splat_opacity <= term_out_data[ATTR_OPACITY +: ALPHA_WIDTH];
       splat_weight <= term_out_data[ATTR_WEIGHT +: WEIGHT_WIDTH];
       splat_red <= term_out_data[ATTR_RED +: 8];
       splat_green <= term_out_data[ATTR_GREEN +: 8];
@@ -290,8 +298,9 @@ module rast_tile
     assign row_offset[r] = {tile_number, 1'(r), 1'b0} - 5'd15;
   end
 
-  // Held-entry turn, shared by the lanes. The count runs through reset as
-  // well, so that the clear reaches every held entry.
+  // Held-entry turn, shared by the lanes. In reset every held entry is
+  // opened at once, and the clear lasts one cycle longer than the reset
+  // because the lanes register the turn before their entry gates.
   localparam int HOLD = PIXELS_PER_LANE - 1;
   localparam int HOLD_BITS = $clog2(HOLD);
 
@@ -299,9 +308,14 @@ module rast_tile
   logic [HOLD-1:0] hold_next;
 
   always_ff @(posedge clk) begin
-    hold_count <= hold_count >= HOLD_BITS'(HOLD - 1) ? '0 : hold_count + 1'b1;
-    hold_next <= HOLD'(1) << hold_count;
+    if (reset) begin
+      hold_count <= '0;
+    end else begin
+      hold_count <= hold_count >= HOLD_BITS'(HOLD - 1) ? '0 : hold_count + 1'b1;
+    end
   end
+
+  assign hold_next = reset ? '1 : HOLD'(1) << hold_count;
 
   // Drain set write, by the slot that enters the swap stage next cycle
   logic [SLOT_BITS-1:0] swap_slot;
@@ -333,7 +347,7 @@ module rast_tile
       .row_c          (row_c[l / ROW_LANES]),
       .row_offset     (row_offset[l / ROW_LANES]),
       .exponent_valid (exponent_valid),
-      .opacity_load   (splat_start[4]),
+      .opacity_load   (splat_start[4] || reset),
       .splat_opacity  (splat_opacity),
       .weight         (lane_weight),
       .weight_triple  (lane_weight_triple),
@@ -345,7 +359,7 @@ module rast_tile
       .weight_blue_triple  (lane_weight_blue_triple),
       .scan_en        (scan_en),
       .hold_next      (hold_next),
-      .clear          (swap_stage[SWAP_DELAY] || reset),
+      .clear          (swap_stage[SWAP_DELAY] || reset || reset_trail),
       .full_write     (full_write),
       .drain_slot     (read_slot),
       .drain_t        (lane_t[l]),
