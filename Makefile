@@ -172,3 +172,7 @@ tile-routed-picture:
 
 clean-level:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef $(BUILD)/*.gds $(BUILD)/synth.v
+
+# Checks of netlists and RTL, and the landing checks
+include flow/checks.mk
+include flow/ci.mk

@@ -1,5 +1,7 @@
 # Landing checks: the sign-off command's function checks and mutants, the
-# flow at full size as far as it goes at both levels, early sign-off on each
+# flow at full size as far as it goes at both levels (the tile through
+# routing, the top through placement), the gate on slack and router
+# violations, equivalence of the tile's last netlist, early sign-off on each
 # placed layout and the floorplan checks. The function checks and the flow
 # share no files, so `make -j2 ci` runs them side by side.
 
@@ -7,9 +9,9 @@ CI_THREADS ?= 8
 CI_SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-gate ci-equiv
 
-ci: ci-function ci-early ci-floorplan
+ci: ci-function ci-early ci-floorplan ci-gate ci-equiv
 
 ci-function:
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
@@ -18,7 +20,7 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/ci_tile_function
 
 ci-flow:
-	$(MAKE) place views LEVEL=rast_tile THREADS=$(CI_THREADS)
+	$(MAKE) finish views LEVEL=rast_tile THREADS=$(CI_THREADS)
 	$(MAKE) place LEVEL=rast_top THREADS=$(CI_THREADS)
 
 ci-early: ci-flow
@@ -31,3 +33,10 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan LEVEL=rast_tile
 	DEF=build/rast_top/3_place.def openroad -exit -no_splash -threads $(CI_THREADS) \
 	  scripts/check_top_floorplan.tcl
+
+ci-gate: ci-flow
+	python3 scripts/flow_gate.py rast_tile final
+	python3 scripts/flow_gate.py rast_top place
+
+ci-equiv: ci-flow
+	$(MAKE) equiv LEVEL=rast_tile EQUIV_STAGE=6_final THREADS=4

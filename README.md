@@ -32,6 +32,6 @@ a link to a folder outside the checkout.
 
 The test command, which CI runs:
 
-    make ci
+    make -j2 ci
 
 Open items stand in `signoff/pending`.
