@@ -12,6 +12,9 @@ set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M6 0.05
 
 set hold_margin 5
-set route_setup_limit 10
+# Setup at global route reads about 20 ps worse than after detailed routing
+# and extraction (tile route run 1: -7.4 ps at global route, +11.9 ps final),
+# so detailed routing starts from a miss of up to 25 ps.
+set route_setup_limit 25
 set route_hold_limit 2
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1]
