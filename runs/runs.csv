@@ -4,3 +4,4 @@ rast_top_place_1,2026-12-24,rast_top,place,-113.4,-49901.4,29.2,0.096,,10482,787
 rast_top_place_2,2026-12-24,rast_top,place,-102.1,-1293.7,37.6,0.098,,11283,82261,ccae515
 rast_tile_cts_1,2026-12-24,rast_tile,cts,0.0,0.0,5.6,,,11595,76908,89783ce
 rast_tile_route_1,2026-12-24,rast_tile,route,0.0,0.0,5.1,0,0,11509,76831,89783ce
+rast_top_place_3,2026-12-24,rast_top,place,-56.9,-555.8,17.4,0.094,,10940,80661,10e94ca
