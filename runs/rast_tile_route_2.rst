@@ -18,7 +18,7 @@ went on.
 ======================  ===============  ===============
 Figure                  Run 1 (8bb9d9a)  Run 2 (10e94ca)
 ======================  ===============  ===============
-Synthesis cells         70,131           62,163 and reset fix
+Synthesis cells         70,131           63,129         
 Cells at finish         76,831           71,952
 SLVT share              14.8%            9.9%
 Hold buffers            1.0% of area     2.26% of area
