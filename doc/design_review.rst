@@ -51,6 +51,11 @@ DR10  medium    Term and drain hops between the top and tile 0   The top's bound
                 buffers than 7% of the area allows.              at each level and over the block.                tree, hold-buffer area per level
 ====  ========  ===============================================  ===============================================  ==============================
 
+The runs of DR9 and DR10 need the routed top, which does not exist yet, so
+those two findings are fixed in the plan but not yet covered by a run. DR2's
+four-state run is ``make xcheck`` together with the whole testbench in the
+four-state simulator, where every run now passes.
+
 Second review
 -------------
 
