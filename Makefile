@@ -25,7 +25,7 @@ ifeq ($(LEVEL),rast_top)
 COMMON += build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_ss.lib
 endif
 
-.PHONY: synth floorplan pdn place cts route finish gds views check-floorplan image \
+.PHONY: synth floorplan pdn place cts route eco finish gds views check-floorplan image \
         rtl-files tile-place top-place tile-picture tile-routed-picture clean-level FORCE
 
 synth: $(BUILD)/synth.v
@@ -34,6 +34,7 @@ pdn: $(BUILD)/2_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_1_eco.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL).lef
@@ -47,6 +48,14 @@ VIEW_INPUTS := $(BUILD)/$(VIEW_SOURCE).odb \
 
 # Detailed routing takes 8 threads unless THREADS is given
 ROUTE_THREADS ?= 8
+
+# The ECO stage repairs the routed tile; the top does not route yet, so its
+# finish stage takes the routed checkpoint
+ECO_rast_tile := 1
+ECO_rast_top := 0
+ECO ?= $(ECO_$(LEVEL))
+FINISH_INPUT := $(if $(filter 1,$(ECO)),5_1_eco,5_route)
+export FINISH_INPUT
 
 tile-place:
 	$(MAKE) place LEVEL=rast_tile
@@ -90,8 +99,12 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/4_cts.odb $(COMMON) $(TIMED_STAGE_FILES) \
 	  flow/route.tcl $(wildcard flow/$(LEVEL)/route.tcl tools/hooks/route.tcl)
 
-$(STAMPS)/finish: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/5_route.odb $(COMMON) $(TIMED_STAGE_FILES) \
+	  flow/eco.tcl $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl tools/hooks/eco.tcl)
+
+$(STAMPS)/finish: $(BUILD)/$(FINISH_INPUT).odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(FINISH_INPUT)" $(BUILD)/$(FINISH_INPUT).odb $(COMMON) $(TIMED_STAGE_FILES) \
 	  flow/finish.tcl scripts/check_fill.tcl $(wildcard flow/$(LEVEL)/finish.tcl tools/hooks/finish.tcl)
 
 $(STAMPS)/views: $(VIEW_INPUTS) FORCE
@@ -121,8 +134,13 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route $(BUILD)/4_cts.odb
 	$(call run_router,route)
 	@head -11 $(BUILD)/5_route_global.rpt; tail -2 $(BUILD)/5_route_global.rpt
 
+$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def $(BUILD)/5_1_eco.rpt: THREADS = $(ROUTE_THREADS)
+$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def $(BUILD)/5_1_eco.rpt &: $(STAMPS)/eco $(BUILD)/5_route.odb
+	$(call run_router,eco)
+	@head -11 $(BUILD)/5_1_eco.rpt; tail -3 $(BUILD)/5_1_eco.rpt
+
 FINAL_SPEF := $(foreach corner,ss tt ff,$(BUILD)/6_final_$(corner).spef)
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(FINAL_SPEF) &: $(STAMPS)/finish $(BUILD)/5_route.odb
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(FINAL_SPEF) &: $(STAMPS)/finish $(BUILD)/$(FINISH_INPUT).odb
 	$(call run_router,finish)
 	@head -11 $(BUILD)/6_final_timing.rpt; cat $(BUILD)/6_final_clock.rpt
 

@@ -1,6 +1,8 @@
 # Finishing stage: fillers, extraction and final timing at both corners,
-# final layout, netlist and parasitics
-set input $::env(BUILD)/5_route.odb
+# final layout, netlist and parasitics. It starts from the ECO's checkpoint
+# where the level has that stage.
+set source [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_route"}]
+set input $::env(BUILD)/$source.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 
