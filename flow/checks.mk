@@ -48,3 +48,20 @@ XCHECK_OUT ?= build/checks/xcheck
 xcheck:
 	$(call run_sim,rast_top_xcheck_tb,$(XCHECK_OUT)/sim.log,$(XCHECK_RTL) tb/models/fakeram_256x128.sv \
 	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/xcheck/rast_top_xcheck_tb.sv)
+
+# The whole testbench's workload at two lanes, built from a copy of the RTL
+# whose package sets LANES = 2. It runs outside CI, at 16 cycles a splat.
+LANES2_OUT ?= build/checks/lanes2
+LANES2_RTL := $(LANES2_OUT)/rast_pkg.sv $(filter-out rtl/rast_pkg.sv,$(RTL_FILES_rast_top))
+
+.PHONY: lanes2
+lanes2:
+	mkdir -p $(LANES2_OUT)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = 2;/' rtl/rast_pkg.sv > $(LANES2_OUT)/rast_pkg.sv
+	grep -q 'LANES = 2;' $(LANES2_OUT)/rast_pkg.sv
+	verilator --binary --timing -j $(THREADS) --top-module rast_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --Mdir $(LANES2_OUT)/obj -o rast_tb \
+	  $(LANES2_RTL) tb/models/fakeram_256x128.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  model/rast_model.sv tb/rast_tb.sv > $(LANES2_OUT)/build.log 2>&1 || { tail -20 $(LANES2_OUT)/build.log; exit 1; }
+	$(LANES2_OUT)/obj/rast_tb +test=workload +seed=1 +period_ns=0.69 | tee $(LANES2_OUT)/workload.log
+	grep -q '^BENCH PASS' $(LANES2_OUT)/workload.log

@@ -2,7 +2,8 @@
 # flow at full size as far as it goes at both levels (the tile through
 # routing, the top through placement), the gate on slack and router
 # violations, equivalence of the tile's last netlist, early sign-off on each
-# placed layout and the floorplan checks. The function checks and the flow
+# placed layout and the floorplan checks. Each sub-make names its BUILD,
+# because the parent exports its own. The function checks and the flow
 # share no files, so `make -j2 ci` runs them side by side.
 
 CI_THREADS ?= 8
@@ -20,8 +21,8 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/ci_tile_function
 
 ci-flow:
-	$(MAKE) finish views LEVEL=rast_tile THREADS=$(CI_THREADS)
-	$(MAKE) place LEVEL=rast_top THREADS=$(CI_THREADS)
+	$(MAKE) finish views LEVEL=rast_tile BUILD=build/rast_tile THREADS=$(CI_THREADS)
+	$(MAKE) place LEVEL=rast_top BUILD=build/rast_top THREADS=$(CI_THREADS)
 
 ci-early: ci-flow
 	signoff run signoff/rast_tile.toml --early build/rast_tile/3_place.def -j $(CI_SIGNOFF_CORES) \
@@ -30,7 +31,7 @@ ci-early: ci-flow
 	  --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-floorplan: ci-flow
-	$(MAKE) check-floorplan LEVEL=rast_tile
+	$(MAKE) check-floorplan LEVEL=rast_tile BUILD=build/rast_tile
 	DEF=build/rast_top/3_place.def openroad -exit -no_splash -threads $(CI_THREADS) \
 	  scripts/check_top_floorplan.tcl
 
@@ -39,4 +40,4 @@ ci-gate: ci-flow
 	python3 scripts/flow_gate.py rast_top place
 
 ci-equiv: ci-flow
-	$(MAKE) equiv LEVEL=rast_tile EQUIV_STAGE=6_final THREADS=4
+	$(MAKE) equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final THREADS=4

@@ -54,7 +54,7 @@ def main():
     # Judged against the pending list
     failed = 0
     for name, value, meaning in checks:
-        key = f"{args.level}:flow:{name}"
+        key = f"{args.level}_flow_{name}"
         shown = abs(value) if name == "drc" else value
         if value >= 0:
             print(f"ok   {key}: {shown:g} {meaning}")
