@@ -165,10 +165,13 @@ apb            every register at reset, written whole and by        PSLVERR case
                COMMIT without effect, refusals while pending, a     counters, RUN
                tile that takes the commit, RUN at 0
 reset_core     core reset in mid-traffic at its minimum length,     PSLVERR and read     DR2, DR3
-               in each of 28 core cycles of a write and of a read,  data in reset,
-               an access in the first cycle after each reset, a     nothing written
-               reset while idle with the gates closed, then a tile  after the reset
-               and every register
+               12 resets from 0 to 400 cycles after the last        data in reset,
+               record of a 32-splat tile, 3 cycles apart around     nothing written
+               the swap, each followed by a short tile, a reset     after the reset,
+               in each of 28 core cycles of a write and of a        tiles after each
+               read, an access in the first cycle after each        reset
+               reset, a reset while idle with the gates closed,
+               then a tile and every register
 reset_apb      APB reset alone while idle and in each of six        whole old or new
                cycles of a write to two registers, each followed    value, first access
                by an access in the first cycle after it, with       completes
@@ -241,25 +244,27 @@ the outcomes listed.
 Results
 -------
 
-With the RTL at commit ``1033154``, every run passes in Verilator with seed 1,
-in about 31 seconds for all eleven. The workload and chunk runs measure 4.000
-cycles per splat. The same build passed seeds 2 to 4 of every run with a
-random start state (``+verilator+rand+reset+2``), and a build of the RTL at
-``8bb9d9a`` passed seeds 1 to 10.
+With the RTL at commit ``0752dbb``, every run passes in Verilator with seed 1,
+in about 32 seconds for all eleven with the build above, and in about 20
+seconds with the build that the mutant check uses. The workload and chunk
+runs measure 4.000 cycles per splat. The reset_core run also passed seeds 2
+to 4 with a random start state (``+verilator+rand+reset+2``). Earlier, the
+RTL at ``1033154`` passed seeds 2 to 4 of every run with a random start
+state, and a build of the RTL at ``8bb9d9a`` passed seeds 1 to 10.
 
 =============  =======  ========
 Run            Result   Seconds
 =============  =======  ========
-workload       pass     3.3
-random         pass     3.0
-chunks         pass     4.5
-edge           pass     3.5
-backpressure   pass     4.5
-config         pass     2.8
-order          pass     2.7
+workload       pass     3.0
+random         pass     2.3
+chunks         pass     4.1
+edge           pass     3.8
+backpressure   pass     4.8
+config         pass     3.2
+order          pass     3.2
 apb            pass     2.0
-reset_core     pass     2.5
-reset_apb      pass     1.1
+reset_core     pass     3.6
+reset_apb      pass     0.9
 reset_both     pass     0.8
 =============  =======  ========
 
@@ -278,3 +283,60 @@ floored, the weight-full rule left out and negative ``conic_c`` taken as valid
 were each caught by at least two runs. An exp2 table entry off by one was
 caught by the config run only, because a change of one in ``v`` rarely moves
 the 8-bit alpha code.
+
+Mutants that no port test can catch
+-----------------------------------
+
+The mutant check leaves the four control mutants below alive (line numbers
+as the check gives them). Each was repeated against this testbench with the
+mutant switched on, and all eleven runs pass. None of them changes anything that the interface defines, for the
+reasons given.
+
+======  ==========================================  ==============================================
+Mutant  Change                                      Why no port test can see it
+======  ==========================================  ==============================================
+98      the root clock gate of ``u_tile_w3`` is     The gate closes only after ``TILE_CLOCK_HOLD``
+        always open (``rast_tile.sv`` line 70)      idle cycles, when the tile's term and drain
+                                                    inputs are idle and its counters stand at 0.
+                                                    With the clock running, the lanes keep
+                                                    circulating the held sums with an alpha of 0,
+                                                    which leaves them unchanged, and the drain
+                                                    register reloads data that the back end
+                                                    ignores while the drain valid is low. Only the
+                                                    power changes.
+100     the swap stage of ``u_tile_e2`` loses its   The reset clears ``front_count`` in its first
+        reset (``rast_tile.sv`` line 181)           cycle, so the seven-stage ``swap_stage``
+                                                    shifts in zeros and is empty after eight
+                                                    cycles. A core reset lasts at least 48 cycles,
+                                                    so the stage is empty when it ends. Only a
+                                                    reset below the specified minimum would show
+                                                    the fault. The reset_core run resets the core
+                                                    at 12 points of a screen tile. Probed in a
+                                                    separate build, tile e2 is blending at five
+                                                    of them, holds a non-zero ``swap_stage`` at
+                                                    four and is draining at two, and the run
+                                                    passes with the mutant on.
+106     ``fill_b`` of ``u_tile_e2`` loads in every  The feeder drives the four beats of a splat in
+        cycle (``rast_tile.sv`` line 143)           consecutive cycles from one shift register
+                                                    (``stage_valid`` 11 to 14), and nothing
+                                                    between the feeder and the tile can stall
+                                                    them, so at beat 2 the register holds beat 1
+                                                    either way. A core reset can cut a splat
+                                                    short, but the next splat reloads the
+                                                    register before its own beat 2.
+109     the packing register of                     The extra load writes only the slot that the
+        ``u_back.u_pixel_out`` loads in every       next valid pixel overwrites before the beat is
+        cycle (``rast_pixel_out.sv`` line 48)       pushed, so every beat carries the same data
+                                                    under any back-pressure. Only ``pix_data``
+                                                    while ``pix_valid`` is low changes, and the
+                                                    interface leaves it undefined.
+======  ==========================================  ==============================================
+
+For mutant 109 we also compared two copies of ``rast_pixel_out``, with and
+without the change, in a formal miter with free inputs after a reset. The
+k-induction proof (SymbiYosys with Yices) shows equal ``pix_valid`` and
+``beat_room`` in every cycle and equal ``pix_data``, ``pix_first``,
+``pix_last`` and ``pix_tile`` whenever ``pix_valid`` is high, and a cover
+trace shows ``pix_data`` differing while ``pix_valid`` is low. A write
+fault in one packing slot makes the same proof fail. The miter is not kept
+in the repository.
