@@ -93,4 +93,9 @@ Open and unchecked
   ``5_route_global.rpt``. The ECO stage writes its own count into
   ``5_1_eco.rpt`` and stops on any violation, so a violation cannot pass
   unseen, but the gate does not read that report.
+* ``make equiv LEVEL=rast_tile EQUIV_STAGE=6_final THREADS=4`` proved the
+  finished netlist equivalent to the RTL in 84 s. That proof holds
+  ``scan_en`` at 0, so it does not cover the moved SE pin, which carries
+  ``scan_en``. The move is only known to be right because the bypassed cell
+  is a non-inverting buffer.
 * Sign-off was not run on this layout, nor KLayout DRC, LVS or IR drop.
