@@ -18,14 +18,14 @@ the integration notes (`doc/integration.rst`), the design review
 ## Status
 
 The design is not signed off. No whole sign-off run has been made yet at
-either level. The tile is routed with 0 router violations and misses setup
-by 8.2 ps. The top is placed, and its clock tree, scan chains and routing
+either level. The tile is routed with 0 router violations and meets setup
+by 1.3 ps after its ECO stage. The top is placed, and its clock tree, scan chains and routing
 are still to come. Figures come from the runs in `runs/` on commit 10e94ca
 unless the table says otherwise. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, tile | 690 ps, slack >= 0 | -8.2 ps setup, +4.4 ps hold at FF (routed, extracted) | tile route 2 |
+| core_clk at SS, tile | 690 ps, slack >= 0 | +1.3 ps setup, +5.3 ps hold at FF (routed, ECO, extracted) | tile ECO 1 |
 | core_clk at SS, top | 690 ps, slack >= 0 | -56.9 ps at placement, -12.9 ps on the top's own logic | top place 3 |
 | Throughput | 4.0 cycles per splat | 4.000 | sign-off bench, ccc90c9 |
 | Testbench, 11 runs | pass | pass in both simulators | sign-off bench, ccc90c9; four-state runs on 10e94ca |
