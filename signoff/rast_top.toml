@@ -35,6 +35,11 @@ what = "unread_input"
 names = ["apb_pprot"]
 reason = "the register block grants every protection type alike"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts in the setup phase and apb_pready rises at least two apb_clk cycles later, in the access phase, so the enable adds nothing the slave needs"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
