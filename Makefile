@@ -49,10 +49,9 @@ VIEW_INPUTS := $(BUILD)/$(VIEW_SOURCE).odb \
 # Detailed routing takes 8 threads unless THREADS is given
 ROUTE_THREADS ?= 8
 
-# The ECO stage repairs the routed tile; the top does not route yet, so its
-# finish stage takes the routed checkpoint
+# The ECO stage repairs the routed layout of each level before finishing
 ECO_rast_tile := 1
-ECO_rast_top := 0
+ECO_rast_top := 1
 ECO ?= $(ECO_$(LEVEL))
 FINISH_INPUT := $(if $(filter 1,$(ECO)),5_1_eco,5_route)
 export FINISH_INPUT
@@ -86,14 +85,14 @@ $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	  flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/place.tcl)
 
 # Stages from the tree on load both corners and report through scripts/
-TIMED_STAGE_FILES := flow/corners.tcl scripts/stage_report.tcl scripts/clock_report.tcl
+TIMED_STAGE_FILES := flow/corners.tcl constraints/$(LEVEL).flow.sdc scripts/stage_report.tcl scripts/clock_report.tcl
 ifeq ($(LEVEL),rast_top)
 TIMED_STAGE_FILES += build/rast_tile/views/rast_tile_ff.lib
 endif
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/3_place.odb $(COMMON) $(TIMED_STAGE_FILES) \
-	  flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl tools/hooks/cts.tcl)
+	  flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/tree_*.tcl tools/hooks/cts.tcl)
 
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/4_cts.odb $(COMMON) $(TIMED_STAGE_FILES) \

@@ -6,8 +6,9 @@ source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set corners {SS FF}
+# The flow's constraints time the scan paths beside the functional ones
 if {![info exists sdc_file]} {
-  set sdc_file constraints/$level.func.sdc
+  set sdc_file constraints/$level.flow.sdc
 }
 set_thread_count $::env(THREADS)
 

@@ -9,19 +9,28 @@ set tree_args {}
 set setup_args {}
 set hold_args {}
 set hold_margin 0
+set port_buffers {-inputs}
 source flow/$level/cts.tcl
 if {[file exists tools/hooks/cts.tcl]} {
   source tools/hooks/cts.tcl
 }
 
-# Each input port drives a buffer of its own at its pin, so that no input
-# meets logic directly
-buffer_ports -inputs
-detailed_placement
+# Each port gets a buffer of its own at its pin, so that no port meets
+# logic directly
+if {[llength $port_buffers]} {
+  buffer_ports {*}$port_buffers
+  detailed_placement
+}
 
-# Tree
+# Tree, with the level's own steps before and after it
 estimate_parasitics -placement
+if {[file exists flow/$level/tree_before.tcl]} {
+  source flow/$level/tree_before.tcl
+}
 clock_tree_synthesis {*}$tree_args
+if {[file exists flow/$level/tree_after.tcl]} {
+  source flow/$level/tree_after.tcl
+}
 detailed_placement
 
 # Port budgets follow the tree from here on

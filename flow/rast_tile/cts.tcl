@@ -18,3 +18,8 @@ set tree_args [list -buf_list $tree_cells]
 set clock_max_skew 25
 
 set hold_margin 5
+
+# Outputs get a strong buffer too. Behind the flops' inverted output an
+# INVx1 drove the hop wire, and the timing views then showed clock-to-output
+# tables that rose to 625 ps at the largest load.
+set port_buffers {-inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R}

@@ -1,0 +1,10 @@
+# rast_top, layout flow: functional mode with the scan paths timed too
+
+source constraints/rast_top.func.sdc
+
+# The functional mode holds scan_en low. The flow frees it so that the SI
+# paths and the lockup latches get hold repair, and times scan_en itself
+# without an outside delay, since it is static in functional mode and has
+# 5 ns in scan shift.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]

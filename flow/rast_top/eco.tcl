@@ -1,0 +1,3 @@
+# rast_top ECO settings
+
+set setup_margin 5

@@ -1,0 +1,16 @@
+# rast_top routing settings
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+
+# Capacity held back for detailed routing, as in the tile. The strip is
+# less crowded than a tile, and M7 carries the long nets over the tiles.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M7 0.05
+
+set hold_margin 5
+set route_setup_limit 25
+set route_hold_limit 2
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]

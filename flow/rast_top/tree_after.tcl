@@ -1,0 +1,65 @@
+# Each SRAM clock pin joins the nearest leaf of the register tree below its
+# old clock net, so that the SRAM is clocked with the registers around it.
+# The search follows tree buffers only, never a clock gate, so a gated SRAM
+# stays behind its gate.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm old_net
+  set sram [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Nets below the old net through buffers, and the leaves among them
+  set pending [list $old_net]
+  set leaves {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set flops 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[string match SDF* [$master getName]]} {
+        incr flops
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend pending [[[$load getInst] findITerm Y] getNet]
+      }
+    }
+    if {$flops > 0} {
+      lappend leaves $net
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "rast_top tree: no register leaf below [$old_net getName] for [$sram getName]"
+  }
+
+  # Nearest leaf driver
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      set distance 0
+    } else {
+      set driver_box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) \
+        + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "rast_top tree: %s clock on %s, %d leaves below %s, driver %.1f um away" \
+    [$sram getName] [$best getName] [llength $leaves] [$old_net getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
