@@ -1,11 +1,13 @@
 # Checks a placed rast_top against its floorplan rules; exits 1 on any fault.
 # Usage: DEF=build/rast_top/3_place.def openroad -exit -no_splash scripts/check_top_floorplan.tcl
+# CHANNELS_ONLY=1 stops after the channels between the tiles.
 
 source flow/platform.tcl
 
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/rast_top/3_place.def"}]
 set tile_lef [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "$tile_views/rast_tile.lef"}]
-set max_channel 10.0
+set max_channel [expr {[info exists ::env(MAX_CHANNEL)] ? $::env(MAX_CHANNEL) : 10.0}]
+set channels_only [info exists ::env(CHANNELS_ONLY)]
 set max_utilization 0.70
 set top_signal_layer M7
 
@@ -14,6 +16,12 @@ proc fault {text} {
   global faults
   puts "FAULT: $text"
   incr faults
+}
+# Ends the run on a fault that leaves nothing else to check
+proc stop {} {
+  global channels_only
+  puts [expr {$channels_only ? "FAIL rast_top_layout_channels" : "check_top_floorplan: FAIL"}]
+  exit 1
 }
 # Prints the section's result if no fault came up since its start
 proc pass {text start} {
@@ -26,7 +34,7 @@ proc pass {text start} {
 foreach file [list $def_file $tile_lef] {
   if {![file readable $file]} {
     puts "FAULT: cannot read $file"
-    exit 1
+    stop
   }
 }
 
@@ -60,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $tiles] != 8 || [llength $srams] != 10} {
   fault "expected 8 tiles and 10 SRAMs, found [dict size $tiles] and [llength $srams]"
-  exit 1
+  stop
 }
 foreach inst [concat [dict values $tiles] $srams] {
   if {![$inst isPlaced]} {
@@ -86,13 +94,14 @@ foreach side {w e} {
   }
 }
 if {[dict size $tiles] != 8 || ![dict exists $tiles u_tile_w0]} {
-  exit 1
+  stop
 }
 
 for {set position 0} {$position < 4} {incr position} {
   set west [[dict get $tiles u_tile_w$position] getBBox]
   set east [[dict get $tiles u_tile_e$position] getBBox]
   set gap [um [expr {[$east xMin] - [$west xMax]}]]
+  puts [format "channel u_tile_w%d u_tile_e%d %.3f um" $position $position $gap]
   if {$gap < 0 || $gap > $max_channel} {
     fault [format "channel between u_tile_w%d and u_tile_e%d is %.3f um" $position $position $gap]
   }
@@ -104,6 +113,7 @@ for {set position 0} {$position < 4} {incr position} {
       set below [[dict get $tiles u_tile_$side[expr {$position - 1}]] getBBox]
       set above [[dict get $tiles u_tile_$side$position] getBBox]
       set gap [um [expr {[$above yMin] - [$below yMax]}]]
+      puts [format "channel u_tile_%s%d u_tile_%s%d %.3f um" $side [expr {$position - 1}] $side $position $gap]
       if {$gap < 0 || $gap > $max_channel} {
         fault [format "channel under u_tile_%s%d is %.3f um" $side $position $gap]
       }
@@ -114,6 +124,10 @@ for {set position 0} {$position < 4} {incr position} {
   }
 }
 pass "tile channels at most $max_channel um, columns straight, orientations R0 and MY" $start
+if {$channels_only} {
+  puts "[expr {$faults ? "FAIL" : "PASS"}] rast_top_layout_channels"
+  exit [expr {$faults > 0}]
+}
 
 # Term and drain hops
 # Each output bit of one tile must sit at exactly the X of the input bit of
