@@ -8,3 +8,7 @@ source constraints/rast_top.func.sdc
 # 5 ns in scan shift.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+
+# The apb_clk flops take scan_en only in scan shift, where it is static
+# during each shift, so the flow leaves that crossing out.
+set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]

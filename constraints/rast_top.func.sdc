@@ -66,16 +66,19 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[64]}]
 # Resets
 # Both resets are synchronous to their clocks outside, but the SoC's reset
 # tree is not balanced to our clock tree. Each enters a two-flop synchronizer
-# and is bounded like an asynchronous input, with no hold check.
+# and is bounded like an asynchronous input, with no hold check. The bound
+# keeps the clock latency, because the port's outside delay already counts
+# from the mean clock arrival and would otherwise take the tree's latency
+# from the period.
 set_input_delay {*}$core_outside -max 345 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside -max 2500 [get_ports apb_rst_n]
 set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 set core_reset_sync [get_cells {u_reset.u_core_sync.stage1*}]
 set apb_reset_sync [get_cells {u_reset.u_apb_sync.stage1*}]
-set_max_delay -ignore_clock_latency 690 -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay 690 -from [get_ports core_rst_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
-set_max_delay -ignore_clock_latency 5000 -from [get_ports apb_rst_n] -to $apb_reset_sync
+set_max_delay 5000 -from [get_ports apb_rst_n] -to $apb_reset_sync
 set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_sync
 
 # Crossings between apb_clk and core_clk

@@ -1,0 +1,37 @@
+# Sign-off of every level from a clean checkout: the flow to GDS and views,
+# the sign-off command on each level, and the project's own checks. It runs
+# outside CI; its failures are the next work.
+
+SIGNOFF_CORES ?= 8
+HANDOFF := build/handoff
+
+.PHONY: signoff signoff-tile signoff-top own-checks handoff bumps
+
+signoff: signoff-tile signoff-top own-checks handoff
+
+signoff-tile:
+	$(MAKE) finish gds views LEVEL=rast_tile BUILD=build/rast_tile
+	signoff run signoff/rast_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/rast_tile
+
+# The feed points of the IR-drop check follow the top's straps, so they are
+# generated from its final layout and must match the committed copy
+signoff-top: signoff-tile
+	$(MAKE) finish gds LEVEL=rast_top BUILD=build/rast_top
+	python3 scripts/bump_sources.py build/rast_top/6_final.def build/rast_top/bumps.toml
+	cmp build/rast_top/bumps.toml signoff/rast_top.bumps.toml
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_CORES) --out build/signoff/rast_top
+
+bumps:
+	python3 scripts/bump_sources.py build/rast_top/6_final.def signoff/rast_top.bumps.toml
+
+# Hand-off views of both levels in one folder
+handoff: signoff-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rast_tile $(HANDOFF)/rast_top
+	cp build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_ss.lib \
+	  build/rast_tile/views/rast_tile_tt.lib build/rast_tile/views/rast_tile_ff.lib \
+	  build/rast_tile/6_final.gds build/rast_tile/6_final.v $(HANDOFF)/rast_tile/
+	cp build/rast_top/6_final.gds build/rast_top/6_final.v build/rast_top/6_final_ss.spef \
+	  build/rast_top/6_final_tt.spef build/rast_top/6_final_ff.spef \
+	  constraints/rast_top.func.sdc constraints/rast_top.shift.sdc $(HANDOFF)/rast_top/
+	ls -l $(HANDOFF)/*
