@@ -190,6 +190,9 @@ tile-routed-picture:
 clean-level:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef $(BUILD)/*.gds $(BUILD)/synth.v
 
-# Checks of netlists and RTL, and the landing checks
+# Checks of netlists and RTL, the project's own layout checks, sign-off and
+# the landing checks
 include flow/checks.mk
+include flow/layout_checks.mk
+include flow/signoff.mk
 include flow/ci.mk
