@@ -32,12 +32,23 @@ equiv: $(EQUIV_NETLIST) $(CHECKS)/synth/stages/hints.lec
 SCAN_STAGE ?= 3_place
 SCAN_NETLIST ?= $(CHECKS)/$(SCAN_STAGE).v
 SCAN_CHAINS_rast_tile := 8
+SCAN_CHAINS_rast_top := 65
 SCAN_OUT ?= $(CHECKS)/scan
 
-scan-shift: $(SCAN_NETLIST)
+# Every tile instance of the top runs the routed tile's netlist
+SCAN_TILE_CHECKPOINT ?= build/rast_tile/6_final.odb
+SCAN_TILE_NETLIST ?= build/checks/rast_top/rast_tile_6_final.v
+SCAN_BLOCKS_rast_top := $(SCAN_TILE_NETLIST)
+SCAN_MODELS_rast_top := rtl/rast_pkg.sv tb/models/fakeram_256x128.sv
+
+$(SCAN_TILE_NETLIST): $(SCAN_TILE_CHECKPOINT)
+	$(call run_write_netlist,$<,$@)
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_BLOCKS_$(LEVEL))
 	@test -f tb/scan/$(LEVEL)_scan_tb.sv || { echo "FAIL scan shift: no testbench for $(LEVEL)"; exit 1; }
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_OUT) --chains $(SCAN_CHAINS_$(LEVEL))
-	$(call run_sim,$(LEVEL)_scan_tb,$(SCAN_OUT)/sim.log,-I $(SCAN_OUT) $(CELL_MODELS) \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_OUT) --chains $(SCAN_CHAINS_$(LEVEL)) \
+	  $(addprefix --block ,$(SCAN_BLOCKS_$(LEVEL)))
+	$(call run_sim,$(LEVEL)_scan_tb,$(SCAN_OUT)/sim.log,-I $(SCAN_OUT) $(SCAN_MODELS_$(LEVEL)) $(CELL_MODELS) \
 	  $(SCAN_OUT)/netlist_rvt.v tb/scan/$(LEVEL)_scan_tb.sv)
 
 # Unknown control outputs of the top's RTL after both resets; XCHECK_RTL
