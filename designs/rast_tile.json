@@ -35,6 +35,7 @@
       "rtl/rast_resolve.sv",
       "rtl/rast_splat_input.sv",
       "rtl/rast_sram_256x128.sv",
+      "tb/models/fakeram_256x128.sv",
       "rtl/rast_term_decode.sv",
       "rtl/rast_term_lanes.sv",
       "rtl/rast_top.sv",
