@@ -82,7 +82,7 @@ $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 
 $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/2_pdn.odb $(COMMON) flow/place.tcl \
-	  flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/place.tcl)
+	  flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/scan_stitch.tcl)
 
 # Stages from the tree on load both corners and report through scripts/
 TIMED_STAGE_FILES := flow/corners.tcl constraints/$(LEVEL).flow.sdc scripts/stage_report.tcl scripts/clock_report.tcl

@@ -10,6 +10,8 @@ global_placement -density $place_density {*}$global_placement_args
 
 if {[info exists scan_chain_count]} {
   source flow/scan_stitch.tcl
+} elseif {[file exists flow/$level/scan_stitch.tcl]} {
+  source flow/$level/scan_stitch.tcl
 }
 global_placement -density $place_density -incremental -timing_driven
 
