@@ -5,6 +5,9 @@ create_clock -name core_clk -period 690 [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Scan shift is timed in its own mode, so the functional paths alone are timed here
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -5,13 +5,16 @@ set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : 
 file mkdir $build/views
 
 # The timing model would count the driving cell of the clock port into
-# every arc, so the views are written from a copy without set_driving_cell
+# every arc, so the views are written from a copy without set_driving_cell.
+# The copy also leaves scan_en free, so that the views keep the scan ports'
+# arcs for the top's shift mode.
 set fp [open constraints/$level.func.sdc]
 set lines [split [read $fp] "\n"]
 close $fp
 set sdc_file $build/views/$level.views.sdc
 set fp [open $sdc_file w]
-puts $fp [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+puts $fp [join [lsearch -all -inline -not -regexp $lines \
+  {^\s*(set_driving_cell\s|set_case_analysis\s+0\s+\[get_ports scan_en\])}] "\n"]
 close $fp
 
 set input $build/$view_source.odb

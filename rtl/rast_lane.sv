@@ -87,10 +87,13 @@ module rast_lane
   end
 
   // Exp2 table lookup, with the step between entries once and three times
-  logic [9:0] step_table [64];
-  logic [11:0] step_triple_table [64];
+  // Packed, so that a lookup is a multiplexer and never a memory
+  logic [63:0][16:0] value_table;
+  logic [63:0][9:0] step_table;
+  logic [63:0][11:0] step_triple_table;
 
   for (genvar k = 0; k < 64; k++) begin : g_step
+    assign value_table[k] = EXP2_TABLE[k];
     if (k == 63) begin : g_end
       assign step_table[k] = 10'(EXP2_TABLE[k] - 17'd32768);
     end else begin : g_inner
@@ -106,7 +109,7 @@ module rast_lane
   logic table_skip;
 
   always_ff @(posedge clk) begin
-    table_value <= EXP2_TABLE[exponent[9:4]];
+    table_value <= value_table[exponent[9:4]];
     table_product <= 14'(digit_product(8'(exponent[3:0]), 20'(step_table[exponent[9:4]]),
                                        22'(step_triple_table[exponent[9:4]])));
     table_shift <= exponent[12:10];

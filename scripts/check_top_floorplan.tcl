@@ -246,6 +246,10 @@ foreach bterm [$block getBTerms] {
     set side west
   } elseif {[string match pix_* $name]} {
     set side east
+  } elseif {[regexp {^scan_out\[(\d+)\]$} $name -> chain] && $chain < 64} {
+    set side [expr {$chain < 32 ? "west" : "east"}]
+    set tile [dict get $tiles u_tile_[string index $side 0][expr {($chain / 8) % 4}]]
+    set side "$side chain"
   } else {
     set side south
   }
@@ -253,6 +257,12 @@ foreach bterm [$block getBTerms] {
     west {set good [expr {[$box xMin] == 0 && [$box yMax] <= $strip_top}]}
     east {set good [expr {[$box xMax] == $die_right && [$box yMax] <= $strip_top}]}
     south {set good [expr {[$box yMin] == 0}]}
+    "west chain" - "east chain" {
+      # A core chain's output lies on the side edge within 10 um under its tile
+      set tile_bottom [[$tile getBBox] yMin]
+      set edge [expr {$side eq "west chain" ? [$box xMin] == 0 : [$box xMax] == $die_right}]
+      set good [expr {$edge && [$box yMax] <= $tile_bottom && [$box yMin] >= $tile_bottom - 10 * [$block getDbUnitsPerMicron]}]
+    }
   }
   if {!$good} {
     fault [format "pin %s at (%.3f %.3f) is not on the %s edge of the strip" $name \

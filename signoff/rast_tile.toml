@@ -41,4 +41,6 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

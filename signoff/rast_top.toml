@@ -41,6 +41,6 @@ names = ["apb_penable"]
 reason = "an access starts in the setup phase and apb_pready rises at least two apb_clk cycles later, in the access phase, so the enable adds nothing the slave needs"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"

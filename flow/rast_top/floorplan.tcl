@@ -153,8 +153,25 @@ set south_low [expr {$list_right + $halo}]
 set south_high [expr {$resolve_left - $halo}]
 set_io_pin_constraint -pin_names [get_ports splat_*] -region left:$side_low-$side_high
 set_io_pin_constraint -pin_names [get_ports pix_*] -region right:$side_low-$side_high
-set_io_pin_constraint -pin_names [get_ports {apb_* core_clk apb_clk core_rst_n apb_rst_n scan_*}] \
+set_io_pin_constraint -pin_names [get_ports {apb_* core_clk apb_clk core_rst_n apb_rst_n scan_en scan_in*}] \
   -region bottom:$south_low-$south_high
+
+# A core chain ends in its tile, so its scan_out sits on the die's side
+# edge in the gap under that tile, or the top of the strip under the first
+# tile. The chain's last stage then reaches the pin in under 150 um.
+set chain 0
+foreach tile {u_tile_w0 u_tile_w1 u_tile_w2 u_tile_w3 u_tile_e0 u_tile_e1 u_tile_e2 u_tile_e3} {
+  set tile_bottom [expr {[[[$block findInst $tile] getBBox] yMin] / double($dbu)}]
+  set side [expr {[string match u_tile_w* $tile] ? "left" : "right"}]
+  set names {}
+  for {set tile_chain 0} {$tile_chain < 8} {incr tile_chain} {
+    lappend names "scan_out\[$chain\]"
+    incr chain
+  }
+  set_io_pin_constraint -pin_names [get_ports $names] \
+    -region $side:[expr {$tile_bottom - $channel + $halo}]-[expr {$tile_bottom - $halo}]
+}
+set_io_pin_constraint -pin_names [get_ports {scan_out[64]}] -region bottom:$south_low-$south_high
 place_pins -hor_layers M4 -ver_layers M5
 
 puts [format "rast_top floorplan: die %.3f x %.3f um, tiles %.3f x %.3f um, strip %.2f um" \

@@ -208,25 +208,7 @@ set lockup_master [[ord::get_db] findMaster $lockup_master_name]
 if {$lockup_master eq "NULL"} {
   error "rast_top scan_stitch: no $lockup_master_name"
 }
-set core_box [$block getCoreArea]
 set lockup_guide [expr {2 * $dbu}]
-set occupied_boxes {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend occupied_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend occupied_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend occupied_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set unguided 0
 
 set lengths {}
 for {set chain 0} {$chain <= $apb_chain} {incr chain} {
@@ -277,50 +259,22 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
     scan_disconnect $tile_input
     $tile_input connect $net
 
-    lassign [$last getLocation] x y
-    set x [expr {$x + [[$last getMaster] getWidth]}]
-    if {$x + [$lockup_master getWidth] > [$core_box xMax]} {
-      set x [expr {[lindex [$last getLocation] 0] - [$lockup_master getWidth]}]
-    }
-    $latch setOrient [$last getOrient]
-    $latch setLocation $x $y
+    # The latch sits under its tile's scan_in pin, in the channel or the
+    # strip below the tile, so that the half-cycle path from the latch into
+    # the tile stays short. The path from the top's last flop to the latch
+    # has the whole low phase on top of it.
+    set pin_box [$tile_input getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set tile_bottom [[$tile getBBox] yMin]
+    set guide [list [expr {$x - $lockup_guide}] [expr {$tile_bottom - 3 * $lockup_guide}] \
+      [expr {$x + $lockup_guide}] [expr {$tile_bottom - $lockup_guide}]]
+    $latch setOrient R0
+    $latch setLocation [lindex $guide 0] [lindex $guide 1]
     $latch setPlacementStatus PLACED
-
-    # The timing-driven placement pulls a free latch towards its tile, by
-    # up to 370 um on the placed top, so a guide keeps it by the flop. The
-    # box steps south past other guides, blockages and macros, where the
-    # placer would find no room for it.
-    set guide {}
-    foreach {dx dy} {0 0 0 -1 0 -2 -1 0 1 0 -1 -1 1 -1 0 -3 -1 -2 1 -2} {
-      set left [expr {$x + (2 * $dx - 1) * $lockup_guide}]
-      set bottom [expr {$y + (2 * $dy - 1) * $lockup_guide}]
-      set candidate [list $left $bottom [expr {$left + 2 * $lockup_guide}] [expr {$bottom + 2 * $lockup_guide}]]
-      if {[lindex $candidate 0] < [$core_box xMin] || [lindex $candidate 1] < [$core_box yMin] ||
-          [lindex $candidate 2] > [$core_box xMax] || [lindex $candidate 3] > [$core_box yMax]} {
-        continue
-      }
-      set free 1
-      foreach taken $occupied_boxes {
-        if {[lindex $candidate 0] < [lindex $taken 2] && [lindex $taken 0] < [lindex $candidate 2] &&
-            [lindex $candidate 1] < [lindex $taken 3] && [lindex $taken 1] < [lindex $candidate 3]} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        set guide $candidate
-        break
-      }
-    }
-    if {$guide eq {}} {
-      incr unguided
-    } else {
-      lappend occupied_boxes $guide
-      set region [odb::dbRegion_create $block "scan_lockup_$chain"]
-      $region setRegionType INCLUSIVE
-      odb::dbBox_create $region {*}$guide
-      [odb::dbGroup_create $region "scan_lockup_$chain"] addInst $latch
-    }
+    set region [odb::dbRegion_create $block "scan_lockup_$chain"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$guide
+    [odb::dbGroup_create $region "scan_lockup_$chain"] addInst $latch
 
     set net [[$tile findITerm "scan_out\[$tile_chain\]"] getNet]
     if {$net eq "NULL"} {
@@ -343,5 +297,5 @@ set core_lengths [lrange $lengths 0 end-1]
 puts [format "rast_top scan_stitch: %d core_clk flops on %d chains of %d to %d, each into its tile's chain through a latch" \
   $core_count $core_chains [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths]]
 puts "rast_top scan_stitch: chain $apb_chain holds the [lindex $lengths end] apb_clk flops"
-puts "rast_top scan_stitch: [expr {$core_chains - $unguided}] latches guided to their flops, $unguided free"
+puts "rast_top scan_stitch: $core_chains latches guided to their tiles' scan inputs"
 puts "rast_top scan_stitch: top flops by chain [join $lengths {, }]"
