@@ -35,7 +35,10 @@ foreach module $::env(BLACKBOXES) {
 read_rtl -top $level {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize
+# The top's feeder sums missed the clock by about 115 ps after its tree at
+# the default effort, so the top gets the longer search
+set effort [expr {$level eq "rast_top" ? "high" : "medium"}]
+synthesize -effort $effort
 report_results
 report_checks -path_count 5 > $build/synth_timing.rpt
 report_cell_usage -flat > $build/synth_usage.rpt
