@@ -92,7 +92,7 @@ endif
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/3_place.odb $(COMMON) $(TIMED_STAGE_FILES) \
-	  flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/tree_*.tcl tools/hooks/cts.tcl)
+	  flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/tree_*.tcl tools/hooks/cts.tcl tools/hooks/tree_after.tcl)
 
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/4_cts.odb $(COMMON) $(TIMED_STAGE_FILES) \

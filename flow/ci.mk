@@ -1,10 +1,10 @@
 # Landing checks: the sign-off command's function checks and mutants, the
-# flow at full size as far as it goes at both levels (the tile through
-# routing, the top through placement), the gate on slack and router
-# violations, equivalence of the tile's last netlist, early sign-off on each
-# placed layout and the floorplan checks. Each sub-make names its BUILD,
-# because the parent exports its own. The function checks and the flow
-# share no files, so `make -j2 ci` runs them side by side.
+# flow at full size through detailed routing, the ECO and the finish at both
+# levels, the gate on slack and router violations, equivalence of each
+# level's last netlist, early sign-off on each placed layout and the
+# floorplan checks. Each sub-make names its BUILD, because the parent
+# exports its own. The function checks and the flow share no files, so
+# `make -j2 ci` runs them side by side.
 
 CI_THREADS ?= 8
 CI_SIGNOFF_CORES ?= 4
@@ -22,7 +22,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) finish views LEVEL=rast_tile BUILD=build/rast_tile THREADS=$(CI_THREADS)
-	$(MAKE) place LEVEL=rast_top BUILD=build/rast_top THREADS=$(CI_THREADS)
+	$(MAKE) finish LEVEL=rast_top BUILD=build/rast_top THREADS=$(CI_THREADS)
 
 ci-early: ci-flow
 	signoff run signoff/rast_tile.toml --early build/rast_tile/3_place.def -j $(CI_SIGNOFF_CORES) \
@@ -37,7 +37,8 @@ ci-floorplan: ci-flow
 
 ci-gate: ci-flow
 	python3 scripts/flow_gate.py rast_tile final
-	python3 scripts/flow_gate.py rast_top place
+	python3 scripts/flow_gate.py rast_top final
 
 ci-equiv: ci-flow
 	$(MAKE) equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final THREADS=4
+	$(MAKE) equiv LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final THREADS=4

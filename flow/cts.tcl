@@ -31,6 +31,9 @@ clock_tree_synthesis {*}$tree_args
 if {[file exists flow/$level/tree_after.tcl]} {
   source flow/$level/tree_after.tcl
 }
+if {[file exists tools/hooks/tree_after.tcl]} {
+  source tools/hooks/tree_after.tcl
+}
 detailed_placement
 
 # Port budgets follow the tree from here on

@@ -44,8 +44,14 @@ def main():
             text = report.read_text()
             checks.append(("setup", figure(text, r"^setup_ss_worst (\S+)", report), "ps of setup slack at SS"))
             checks.append(("hold", figure(text, r"^hold_ff_worst (\S+)", report), "ps of hold slack at FF"))
-            route = build / "5_route_global.rpt"
-            violations = figure(route.read_text(), r"^detailed route violations (\d+)", route)
+            # The ECO stage routes last where a level has it
+            route = build / "5_1_eco.rpt"
+            if not route.exists():
+                route = build / "5_route_global.rpt"
+            counts = re.findall(r"^detailed route violations (\d+)", route.read_text(), re.M)
+            if not counts:
+                raise ValueError(f"{route}: no line with the router's violation count")
+            violations = float(counts[-1])
             checks.append(("drc", -violations, "router violations"))
     except (OSError, ValueError) as error:
         print(f"FAIL flow gate {args.level}: {error}")

@@ -6,8 +6,10 @@ set_dont_use $dont_use_cells
 
 # Global routing capacity held back for detailed routing, most on M2 where
 # the rails and pin access crowd. With 0.5 on M2, 0.3 on M3 and 0.2 above,
-# nine edges stayed over capacity, and with 0.1 above one.
-set_global_routing_layer_adjustment M2 0.3
+# nine edges stayed over capacity, and with 0.1 above one. With 0.3 on M2,
+# one M2 edge in a lane stayed one track over (route run 4), at 30% of M2
+# in use over the tile, so M2 keeps a quarter back.
+set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M6 0.05
 

@@ -19,4 +19,9 @@ set tree_args [list -buf_list $tree_cells]
 # 30 ps of tile 0, and the tiles' own skew comes on top.
 set clock_max_skew 25
 
+# The feeder's gated branch came out 56 ps early against the free branches
+# around it (top clock tree run 3), so the tree is evened out afterwards to
+# the same bound
+set clock_repair_skew 25
+
 set hold_margin 5

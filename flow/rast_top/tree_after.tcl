@@ -1,7 +1,6 @@
-# Each SRAM clock pin joins the nearest leaf of the register tree below its
-# old clock net, so that the SRAM is clocked with the registers around it.
-# The search follows tree buffers only, never a clock gate, so a gated SRAM
-# stays behind its gate.
+# Each SRAM clock pin joins the register tree below its old clock net, by
+# its nearest leaf. The search follows tree buffers only, never a clock
+# gate, so a gated SRAM stays behind its gate.
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $sram_clock_pins {
   lassign $entry iterm old_net
@@ -58,8 +57,21 @@ foreach entry $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "rast_top tree: %s clock on %s, %d leaves below %s, driver %.1f um away" \
-    [$sram getName] [$best getName] [llength $leaves] [$old_net getName] \
+  # The SRAM takes the leaf driver's input, one buffer ahead of the
+  # registers around it. Its inputs need about 50 ps of hold, which that
+  # earlier edge pays for without chains of hold buffers in the pin
+  # channels, and its read paths gain the same time.
+  set tap $best
+  foreach candidate [$best getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set input_net [[[$candidate getInst] findITerm A] getNet]
+      if {$input_net ne "NULL"} {
+        set tap $input_net
+      }
+    }
+  }
+  $iterm connect $tap
+  puts [format "rast_top tree: %s clock on %s above leaf %s, %d leaves below %s, driver %.1f um away" \
+    [$sram getName] [$tap getName] [$best getName] [llength $leaves] [$old_net getName] \
     [expr {$best_distance / double($dbu)}]]
 }
