@@ -68,7 +68,8 @@
       "+test=apb +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_apb +seed=1",
-      "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_access +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
