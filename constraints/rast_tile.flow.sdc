@@ -9,3 +9,7 @@ source constraints/rast_tile.func.sdc
 # functional budget.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
+
+# The shift mode gives the hop inputs no minimum delay, against 10 ps in
+# functional mode, so hold is repaired to the stricter of the two
+set_input_delay {*}$outside -min 0 $hop_inputs

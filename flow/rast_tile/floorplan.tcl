@@ -93,6 +93,10 @@ if {[llength $root_gates] != 1} {
   error "floorplan: expected one clock gate on core_clk, found [llength $root_gates]"
 }
 set root_gate [lindex $root_gates 0]
+
+# The root gate drives the whole tree, so it takes a strong SLVT gate. The
+# RTL's ICGx1 in RVT took 31 ps of the tile's 256 ps of insertion at SS.
+$root_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set clock_pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set site_width [expr {round(0.054 * $dbu)}]
 set gate_x [expr {[$clock_pin_box xMin] / $site_width * $site_width}]

@@ -8,9 +8,11 @@ set_dont_use $dont_use_cells
 # the rails and pin access crowd. With 0.5 on M2, 0.3 on M3 and 0.2 above,
 # nine edges stayed over capacity, and with 0.1 above one. With 0.3 on M2,
 # one M2 edge in a lane stayed one track over (route run 4), at 30% of M2
-# in use over the tile, so M2 keeps a quarter back.
+# in use over the tile, so M2 keeps a quarter back. The run after that
+# left one M3 edge in lane 6 with 16 nets on 15 tracks through every round
+# of rip-up, at 38% of M3 in use, so M3 keeps 0.15 back.
 set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M6 0.05
 
 set hold_margin 5

@@ -10,6 +10,11 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M7 0.05
 
+# More rounds of rip-up before the route is judged. With the default, eight
+# or nine edges stayed over by a track in the strip, near the list buffer's
+# SRAM pin channels.
+set global_route_args {-congestion_iterations 100}
+
 set hold_margin 5
 set route_setup_limit 25
 set route_hold_limit 2
