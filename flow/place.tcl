@@ -15,6 +15,14 @@ if {[info exists scan_chain_count]} {
 }
 global_placement -density $place_density -incremental -timing_driven
 
+# Cells that the level fixed through global placement are legalized with
+# the rest from here on
+if {[info exists released_after_global]} {
+  foreach inst $released_after_global {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Repair at the slow corner with wires estimated from the placement
 estimate_parasitics -placement
 repair_design

@@ -55,11 +55,12 @@ set found 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
 
-  # Rising-edge register clock pins; clock gates are part of the tree
+  # Rising-edge register clock pins, SRAMs among them; clock gates are part
+  # of the tree, and a partition's pin is listed with the blocks
   set sink_pins {}
   foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
     set master [get_property [get_property $pin instance] ref_name]
-    if {![string match ICG* $master]} {
+    if {![string match ICG* $master] && $master ne "rast_tile"} {
       lappend sink_pins $pin
     }
   }

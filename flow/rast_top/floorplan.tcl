@@ -58,7 +58,10 @@ set column_step 0.432
 set margin 2.16
 set channel [snap_down 10 $row_height]
 set north_band [snap 5.4 $row_height]
-set pin_channel [snap 20 $column_step]
+# Each SRAM pair faces across a pin channel. At 20 um, global routing kept
+# 74 edges over capacity at the foot of a list buffer channel (top route
+# run 5), where about 560 pins and their hold buffers leave northwards.
+set pin_channel [snap 30 $column_step]
 set halo 2.0
 
 # Strip height

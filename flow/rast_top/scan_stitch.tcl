@@ -208,7 +208,26 @@ set lockup_master [[ord::get_db] findMaster $lockup_master_name]
 if {$lockup_master eq "NULL"} {
   error "rast_top scan_stitch: no $lockup_master_name"
 }
-set lockup_guide [expr {2 * $dbu}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set lockup_taken {}
+set released_after_global {}
+
+# Highest row that ends at least 2 um under a tile
+proc lockup_row {tile_bottom} {
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $tile_bottom - 2 * $::dbu && [$box yMin] >= $tile_bottom - 12 * $::dbu} {
+      if {$best eq "" || [$box yMin] > [[$best getBBox] yMin]} {
+        set best $row
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "rast_top scan_stitch: no row under the tile at [expr {$tile_bottom / double($::dbu)}] um"
+  }
+  return $best
+}
 
 set lengths {}
 for {set chain 0} {$chain <= $apb_chain} {incr chain} {
@@ -262,19 +281,26 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
     # The latch sits under its tile's scan_in pin, in the channel or the
     # strip below the tile, so that the half-cycle path from the latch into
     # the tile stays short. The path from the top's last flop to the latch
-    # has the whole low phase on top of it.
+    # has the whole low phase on top of it. The channels carry soft
+    # blockages, where the placer finds no room for a guide, so the latch
+    # is fixed in the highest row under the tile through global placement,
+    # clear of the latches already there, and legalized afterwards.
     set pin_box [$tile_input getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $site_width * $site_width}]
     set tile_bottom [[$tile getBBox] yMin]
-    set guide [list [expr {$x - $lockup_guide}] [expr {$tile_bottom - 3 * $lockup_guide}] \
-      [expr {$x + $lockup_guide}] [expr {$tile_bottom - $lockup_guide}]]
-    $latch setOrient R0
-    $latch setLocation [lindex $guide 0] [lindex $guide 1]
-    $latch setPlacementStatus PLACED
-    set region [odb::dbRegion_create $block "scan_lockup_$chain"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$guide
-    [odb::dbGroup_create $region "scan_lockup_$chain"] addInst $latch
+    set row [lockup_row $tile_bottom]
+    set y [[$row getBBox] yMin]
+    while {[dict exists $lockup_taken $y,$x]} {
+      incr x [$lockup_master getWidth]
+    }
+    for {set step 0} {$step < [$lockup_master getWidth]} {incr step $site_width} {
+      dict set lockup_taken $y,[expr {$x + $step}] 1
+      dict set lockup_taken $y,[expr {$x - $step}] 1
+    }
+    $latch setOrient [$row getOrient]
+    $latch setLocation $x $y
+    $latch setPlacementStatus FIRM
+    lappend released_after_global $latch
 
     set net [[$tile findITerm "scan_out\[$tile_chain\]"] getNet]
     if {$net eq "NULL"} {
@@ -297,5 +323,5 @@ set core_lengths [lrange $lengths 0 end-1]
 puts [format "rast_top scan_stitch: %d core_clk flops on %d chains of %d to %d, each into its tile's chain through a latch" \
   $core_count $core_chains [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths]]
 puts "rast_top scan_stitch: chain $apb_chain holds the [lindex $lengths end] apb_clk flops"
-puts "rast_top scan_stitch: $core_chains latches guided to their tiles' scan inputs"
+puts "rast_top scan_stitch: $core_chains latches fixed under their tiles' scan inputs"
 puts "rast_top scan_stitch: top flops by chain [join $lengths {, }]"

@@ -2,6 +2,17 @@
 # its nearest leaf. The search follows tree buffers only, never a clock
 # gate, so a gated SRAM stays behind its gate.
 set dbu [$block getDbUnitsPerMicron]
+
+# Late clock arrival at a pin at the slow corner, on estimated wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc tree_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 1 [get_pins $pin_name]]
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "rast_top tree: no clock arrival at $pin_name"
+  }
+  return $late
+}
 foreach entry $sram_clock_pins {
   lassign $entry iterm old_net
   set sram [$iterm getInst]
@@ -58,14 +69,17 @@ foreach entry $sram_clock_pins {
     }
   }
   # The SRAM takes the leaf driver's input, one buffer ahead of the
-  # registers around it. Its inputs need about 50 ps of hold, which that
-  # earlier edge pays for without chains of hold buffers in the pin
-  # channels, and its read paths gain the same time.
+  # registers around it, where that buffer is no more than 60 ps. Its
+  # inputs need about 50 ps of hold, which the earlier edge pays for without
+  # chains of hold buffers in the pin channels. A leaf right under a gate or
+  # a trunk stays as it is, so the SRAM never runs far ahead of the tree.
   set tap $best
   foreach candidate [$best getITerms] {
     if {[$candidate isOutputSignal]} {
-      set input_net [[[$candidate getInst] findITerm A] getNet]
-      if {$input_net ne "NULL"} {
+      set leaf_driver [$candidate getInst]
+      set input_net [[$leaf_driver findITerm A] getNet]
+      set ahead [expr {[tree_arrival [$leaf_driver getName]/Y] - [tree_arrival [$leaf_driver getName]/A]}]
+      if {$input_net ne "NULL" && $ahead <= 60} {
         set tap $input_net
       }
     }
