@@ -179,6 +179,11 @@ reset_apb      APB reset alone while idle and in each of six        whole old or
 reset_both     both resets at minimum length from a random start    register reset
                state and again from a busy state                    values, tiles after
                                                                     reset
+reset_access   three lists of 20 to 120 splats, then a core reset   PSLVERR and read
+               held until twelve accesses that start inside it      data 0 for each
+               have ended, reads and writes in turn to five         access, no refused
+               registers and an unmapped address, then two lists    write seen after
+                                                                    the reset
 =============  ===================================================  ===================  ==========
 
 The reset_both run is meant to start from a random state. In Verilator it
@@ -283,6 +288,57 @@ floored, the weight-full rule left out and negative ``conic_c`` taken as valid
 were each caught by at least two runs. An exp2 table entry off by one was
 caught by the config run only, because a change of one in ``v`` rarely moves
 the 8-bit alpha code.
+
+Coverage
+--------
+
+The sign-off coverage check builds the testbench with line coverage in the
+simulator, runs every entry of the bench list and merges the counts. Lines
+and branches (both arms of each ``if`` and ``?:``, each case item) must each
+reach 90% in both configurations, and the instances of a module count as one.
+The ``rast_top`` configuration counts every RTL module of the block. The
+``rast_tile`` configuration runs the same testbench and counts only
+``dut.u_tile_w0``, which holds ``rast_tile``, ``rast_lane``,
+``rast_clock_gate`` and ``rast_sync``. Points in constant functions and in
+code that parameters switch off are not counted (9 in the top, 1 in the tile).
+
+With the first eleven runs the top reached 984 of 987 lines and 331 of 332
+branches, and the tile reached all of both. The one miss in the top was
+the timeout arm of the HOLD state in ``rast_regs_apb`` (lines 84 to 86). An
+access enters HOLD when it finds the core domain in reset, and the arm answers
+it with PSLVERR after four ``apb_clk`` cycles if the reset has not ended. In
+the existing runs every core reset either starts under an access that has
+already been launched or ends within those four cycles, so no access ever
+timed out.
+
+The reset_access run was added for it. It holds a core reset until twelve
+accesses that start inside it have ended. The accesses alternate between
+reads and writes and go to BACKGROUND, CTRL, WEIGHT3, COMMIT, STATUS and the
+unmapped address 0x020. Every access must end with PSLVERR and read data 0 while the reset is still
+asserted, and the registers read after the reset must show none of the
+refused writes (a CTRL write of 0 that went through would also stop the
+traffic that follows). A copy of ``rast_regs_apb`` whose timeout answers
+without PSLVERR fails this run at its first write, while the apb, reset_core
+and reset_both runs pass with it. The run takes 0.35 seconds.
+
+==============  ===================  ===================  ==========================
+Configuration   Lines                Branches             Sign-off run
+==============  ===================  ===================  ==========================
+``rast_top``    987 of 987 (100%)    332 of 332 (100%)    ``signoff run
+                                                          signoff/rast_top.toml
+                                                          --only coverage``
+``rast_tile``   239 of 239 (100%)    76 of 76 (100%)      ``signoff run
+                                                          signoff/rast_tile.toml
+                                                          --only coverage``
+==============  ===================  ===================  ==========================
+
+The figures are for commit ``f41d5b7`` with its twelve runs. On the same
+commit ``signoff run signoff/rast_top.toml --only lock,design,bench`` passes
+all twelve runs, and the workload and chunk runs still measure 4.000 cycles
+per splat.
+
+Nothing is excluded, so neither configuration file has a
+``[[coverage.exclude]]`` entry, and no uncovered item is left open.
 
 Mutants that no port test can catch
 -----------------------------------
