@@ -4,11 +4,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 
-# Capacity held back for detailed routing, as in the tile. The strip is
-# less crowded than a tile, and M7 carries the long nets over the tiles.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4-M7 0.05
+# Capacity held back for detailed routing. With the tile's settings (0.3 on
+# M2, 0.2 on M3, 0.05 above) eight edges at the foot of the list buffer's
+# pin channels stayed one track over the adjusted capacity on M2 and M6,
+# each with tracks still free, while M2 was 13% and M6 23% in use over the
+# die. The strip keeps less back.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0
 
 # More rounds of rip-up before the route is judged. With the default, eight
 # or nine edges stayed over by a track in the strip, near the list buffer's
