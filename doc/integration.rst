@@ -47,9 +47,18 @@ Scan
 ----
 
 The block has 65 chains on ``scan_in[64:0]`` and ``scan_out[64:0]``, with
-``scan_en`` as the shift enable for both clocks. Shift runs at 100 MHz. The
-tile's eight chains are stitched and checked by a shift simulation. The
-top's chains are not stitched yet.
+``scan_en`` as the shift enable for both clocks. Shift runs at 100 MHz.
+Chain k (0 to 63) starts at ``scan_in[k]`` on the south edge, runs through
+180 or 181 of the top's flops, then through a lockup latch (open while
+``core_clk`` is low) into chain ``k mod 8`` of tile ``k / 8`` (in the order
+w0 to w3, e0 to e3), and leaves at ``scan_out[k]``. A chain is 1,991 to 1,993
+flops long. Because a core chain ends inside its tile, ``scan_out[k]`` sits
+on the west edge (tiles w0 to w3) or the east edge (e0 to e3) in the gap
+under its tile. Chain 64 holds the 94 ``apb_clk`` flops, with both of its
+ports on the south edge. The latch holds the last top bit through the high
+phase of the clock, so skew between the top's tree and a tile's tree cannot
+make a hold race in shift. Chain data inverts at every flop, and the shift
+simulation checks every chain of both levels' final netlists.
 
 Power
 -----

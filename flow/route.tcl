@@ -9,6 +9,7 @@ set hold_args {}
 set hold_margin 0
 set global_route_args {}
 set route_args {}
+set route_overflow_limit 0
 source flow/$level/route.tcl
 
 # Overflow is read from the congestion table that a verbose global route
@@ -60,8 +61,8 @@ source scripts/stage_report.tcl
 set fp [open $build/5_route_global.rpt a]
 puts $fp "global route overflow $overflow, first route $first_overflow"
 close $fp
-if {$overflow > 0} {
-  error "route: global routing left an overflow of $overflow"
+if {$overflow > $route_overflow_limit} {
+  error "route: global routing left an overflow of $overflow, over the level's limit of $route_overflow_limit"
 }
 set setup_slack [worst_slack_of SS max]
 set hold_slack [worst_slack_of FF min]

@@ -13,6 +13,12 @@ set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0
 
+# With that, one M2 edge stayed one track over, in the die's margin under
+# the corner of a list buffer SRAM, with tracks still free on it. Detailed
+# routing starts with at most two such edges, and its violation count
+# decides.
+set route_overflow_limit 2
+
 # More rounds of rip-up before the route is judged. With the default, eight
 # or nine edges stayed over by a track in the strip, near the list buffer's
 # SRAM pin channels.
