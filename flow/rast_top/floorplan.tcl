@@ -56,7 +56,17 @@ set column_step 0.432
 # The core edge sits on a multiple of 2.16 um, where rows, sites and the M4
 # and M5 tracks all start, so that flush macros have their pins on track.
 set margin 2.16
-set channel [snap_down 10 $row_height]
+
+# Tile rows repeat on 8.64 um, the common step of the rows and of the M2, M4
+# and M6 tracks, and start at 1.35 um into that step, where tile 0 stood in
+# top route run 6. Its edges routed clean, while tile 2's edge, at another
+# phase, had an M6 track 2 nm clear of it and an M4 track 6 nm inside, which
+# left 38 spacing violations at its pins. The channel is what remains of
+# the step above the tile, 5.4 um for this tile.
+set track_period 8.64
+set tile_phase 1.35
+set tile_pitch [snap_down [expr {$tile_height + 10}] $track_period]
+set channel [expr {$tile_pitch - $tile_height}]
 set north_band [snap 5.4 $row_height]
 # Each SRAM pair faces across a pin channel. At 20 um, global routing kept
 # 74 edges over capacity at the foot of a list buffer channel (top route
@@ -80,6 +90,7 @@ set sram_footprint [expr {10 * ($sram_width + $halo) * ($sram_height + $halo)}]
 set strip_height [snap_up [expr {max(120.0, ($cell_area / 0.45 + $sram_footprint) / $core_width)}] $row_height]
 
 # Die and core
+set strip_height [expr {$tile_phase + [snap_up [expr {$margin + $strip_height - $tile_phase}] $track_period] - $margin}]
 set core_height [snap_up [expr {$strip_height + 4 * $tile_height + 3 * $channel + $north_band}] $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -103,7 +114,7 @@ if {$column_channel > 10} {
 set tiles_bottom [expr {$core_bottom + $strip_height}]
 set east_left [expr {$core_right - $tile_width}]
 for {set position 0} {$position < 4} {incr position} {
-  set y [expr {$tiles_bottom + $position * ($tile_height + $channel)}]
+  set y [expr {$tiles_bottom + $position * $tile_pitch}]
   place_macro -macro_name u_tile_w$position -location [list $core_left $y] -orientation R0
   place_macro -macro_name u_tile_e$position -location [list $east_left $y] -orientation MY
 }
@@ -114,7 +125,7 @@ for {set position 0} {$position < 4} {incr position} {
 # still put buffers there for the tiles above the first.
 set band_bottom [expr {$tiles_bottom + $tile_height}]
 for {set position 1} {$position <= 4} {incr position} {
-  set band_top [expr {$position < 4 ? $tiles_bottom + $position * ($tile_height + $channel) : $core_top}]
+  set band_top [expr {$position < 4 ? $tiles_bottom + $position * $tile_pitch : $core_top}]
   create_blockage -region [list $core_left $band_bottom $core_right $band_top] -soft
   set band_bottom [expr {$band_top + $tile_height}]
 }
