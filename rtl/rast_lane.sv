@@ -199,11 +199,11 @@ module rast_lane
     );
   end
 
-  logic [WSUM_WIDTH-1:0] hold_w [HOLD];
-  logic [CSUM_WIDTH-1:0] hold_r [HOLD];
-  logic [CSUM_WIDTH-1:0] hold_g [HOLD];
-  logic [CSUM_WIDTH-1:0] hold_b [HOLD];
-  logic [TRANS_WIDTH-1:0] hold_t [HOLD];
+  logic [HOLD-1:0][WSUM_WIDTH-1:0] hold_w;
+  logic [HOLD-1:0][CSUM_WIDTH-1:0] hold_r;
+  logic [HOLD-1:0][CSUM_WIDTH-1:0] hold_g;
+  logic [HOLD-1:0][CSUM_WIDTH-1:0] hold_b;
+  logic [HOLD-1:0][TRANS_WIDTH-1:0] hold_t;
 
   logic [WSUM_WIDTH-1:0] held_w;
   logic [CSUM_WIDTH-1:0] held_r;
@@ -294,11 +294,11 @@ module rast_lane
     );
   end
 
-  logic [WSUM_WIDTH-1:0] full_w [PIXELS_PER_LANE];
-  logic [CSUM_WIDTH-1:0] full_r [PIXELS_PER_LANE];
-  logic [CSUM_WIDTH-1:0] full_g [PIXELS_PER_LANE];
-  logic [CSUM_WIDTH-1:0] full_b [PIXELS_PER_LANE];
-  logic [TRANS_WIDTH-1:0] full_t [PIXELS_PER_LANE];
+  logic [PIXELS_PER_LANE-1:0][WSUM_WIDTH-1:0] full_w;
+  logic [PIXELS_PER_LANE-1:0][CSUM_WIDTH-1:0] full_r;
+  logic [PIXELS_PER_LANE-1:0][CSUM_WIDTH-1:0] full_g;
+  logic [PIXELS_PER_LANE-1:0][CSUM_WIDTH-1:0] full_b;
+  logic [PIXELS_PER_LANE-1:0][TRANS_WIDTH-1:0] full_t;
 
   for (genvar p = 0; p < PIXELS_PER_LANE; p++) begin : g_full
     always_ff @(posedge full_clk[p]) begin
