@@ -194,5 +194,6 @@ clean-level:
 # the landing checks
 include flow/checks.mk
 include flow/layout_checks.mk
+include flow/timing_checks.mk
 include flow/signoff.mk
 include flow/ci.mk

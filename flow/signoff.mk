@@ -21,6 +21,19 @@ signoff-top: signoff-tile
 	cmp build/rast_top/bumps.toml signoff/rast_top.bumps.toml
 	signoff run signoff/rast_top.toml -j $(SIGNOFF_CORES) --out build/signoff/rast_top
 
+# The project's own checks on the final layouts, each in a sub-make so
+# that every one runs and reports before make fails
+own-checks: signoff-top
+	status=0; \
+	for target in "scan-shift LEVEL=rast_tile BUILD=build/rast_tile SCAN_STAGE=6_final" \
+	  "scan-shift LEVEL=rast_top BUILD=build/rast_top SCAN_STAGE=6_final" \
+	  "equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final" \
+	  "equiv LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
+	  xcheck layout-checks flat-timing; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
 bumps:
 	python3 scripts/bump_sources.py build/rast_top/6_final.def signoff/rast_top.bumps.toml
 

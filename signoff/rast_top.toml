@@ -31,6 +31,11 @@ stage = "layout"
 reason = "scan flops, lockup latches and chains are added by the layout flow"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each core chain enters its tile through a lockup latch that holds the top's last bit through the high phase of core_clk"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the register block grants every protection type alike"
