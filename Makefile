@@ -148,9 +148,15 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/def_to_gds.py
+# The top takes the routed tile's layout. The kit ships the SRAM as an
+# abstract only, so its cell stays empty in the GDS.
+MACRO_LEFS_rast_top := build/rast_tile/views/rast_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_GDS_rast_top := build/rast_tile/6_final.gds
+EMPTY_MACROS_rast_top := fakeram_256x128
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/def_to_gds.py $(MACRO_GDS_$(LEVEL))
 	klayout -zz -r scripts/def_to_gds.py -rd def_file=$< -rd gds_file=$@ \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(MACRO_LEFS_$(LEVEL))" \
+	  -rd cell_gds="$(CELL_GDS) $(MACRO_GDS_$(LEVEL))" -rd allow_empty="$(EMPTY_MACROS_$(LEVEL))" \
 	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/gds.log
 
