@@ -243,7 +243,7 @@ def command_verdict(args):
                 problems.append(f"{window} window: {total - found} clock gate pins have no activity")
             if kind == "register" and share < args.min_share:
                 problems.append(f"{window} window: {100 * share:.1f}% of register outputs annotated, "
-                                f"under {100 * args.min_share:.0f}%")
+                                f"under {100 * args.min_share:.1f}%")
         lines.append(f"  {window}: " + ", ".join(counts))
         lines.append(f"  {window}: {figures['registers_unnamed']} flops carry no RTL name and are left to propagation")
         lines += [f"note: {window} window: {note}" for note in figures["notes"]]
