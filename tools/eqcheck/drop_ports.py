@@ -1,14 +1,38 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with some output ports turned into internal wires."""
+"""Copy a flat netlist with some output ports turned into internal wires.
+
+With --tie PIN, the bits of every instance's PIN connection are tied to 0,
+as the RTL ties the scan inputs of the tiles: with scan_en held at 0 a tile
+reads its scan inputs nowhere, which the tile's own proof shows.
+"""
 import re
 import sys
 
 
+def tie_pins(text, pin):
+    """Every .PIN({a, b, ...}) or .PIN(a) of an instance becomes constant 0."""
+    def zeros(match):
+        bits = [bit for bit in match.group(1).strip("{} \n").split(",") if bit.strip()]
+        constant = ", ".join(["1'b0"] * len(bits))
+        return "." + pin + "({" + constant + "})"
+    return re.subn(r"\.%s\(\s*(\{[^}]*\}|[^(){}]+?)\s*\)" % re.escape(pin), zeros, text)
+
+
 def main():
-    if len(sys.argv) < 5:
-        sys.exit("usage: drop_ports.py NETLIST OUT TOP PORT...")
-    source, target, top, ports = sys.argv[1], sys.argv[2], sys.argv[3], set(sys.argv[4:])
+    args = sys.argv[1:]
+    tied = []
+    while len(args) >= 2 and args[0] == "--tie":
+        tied.append(args[1])
+        args = args[2:]
+    if len(args) < 4:
+        sys.exit("usage: drop_ports.py [--tie PIN]... NETLIST OUT TOP PORT...")
+    source, target, top, ports = args[0], args[1], args[2], set(args[3:])
     text = open(source).read()
+    for pin in tied:
+        text, count = tie_pins(text, pin)
+        if count == 0:
+            sys.exit(f"drop_ports: no instance connects a pin {pin} in {source}")
+        print(f"drop_ports: {count} connections of {pin} tied to 0")
 
     header = re.search(r"\bmodule\s+\\?%s\s*\((.*?)\);" % re.escape(top), text, re.S)
     if not header:

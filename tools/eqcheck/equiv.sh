@@ -40,7 +40,11 @@ for box in ${BLACKBOXES:-}; do
 done
 "${REF_TOOL:-gatesyn}" ref "${ref_args[@]}" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; fail "reference not written"; }
 
-python3 tools/eqcheck/drop_ports.py "$netlist" "$work/in/net.v" "$level" scan_out || fail "netlist copy"
+# The top's tiles take their chains from the lockup latches, where the RTL
+# ties them to 0
+tie_args=()
+[[ $level == rast_top ]] && tie_args=(--tie scan_in)
+python3 tools/eqcheck/drop_ports.py "${tie_args[@]}" "$netlist" "$work/in/net.v" "$level" scan_out || fail "netlist copy"
 cp -r "$stages" "$work/in/stages"
 
 {
