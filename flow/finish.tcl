@@ -6,6 +6,15 @@ set input $::env(BUILD)/$source.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 
+# Placement guides served the placer only. Repair cells that joined a
+# guide's group ended up outside it, so the final layout drops them.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Filler cells of the level
 source flow/$level/finish.tcl
 
