@@ -49,3 +49,37 @@ reason = "an access starts in the setup phase and apb_pready rises at least two 
 workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Crossings between apb_clk and core_clk, and the two reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.request", "u_regs.u_core.acknowledge"]
+reason = "the four-phase request and acknowledge of a register access, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage1"]
+reason = "the SoC's core reset, synchronous outside but not to this tree, enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_reset.u_apb_sync.stage1"]
+reason = "the SoC's APB reset enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_flag"]
+reason = "the core-in-reset flag enters the APB side through a two-flop synchronizer and only holds or answers accesses there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.response_data", "u_regs.u_core.response_error"]
+to = ["u_regs.u_apb.apb_prdata", "u_regs.u_apb.apb_pslverr"]
+reason = "the response word is held from before the acknowledge rises until the request falls, and the APB side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.access_address", "u_regs.u_apb.access_data", "u_regs.u_apb.access_strobe", "u_regs.u_apb.access_write"]
+reason = "the access is held from before the request rises until the acknowledge returns, and the core side takes it only after the synchronized request"
