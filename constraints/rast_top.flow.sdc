@@ -15,8 +15,3 @@ set_false_path -setup -from [get_ports scan_en]
 # during each shift, so the flow leaves that crossing out.
 set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
 
-# A flop's SI is read only with scan_en high, in scan shift, which has 10 ns
-# per cycle. The flow keeps SI for hold repair and leaves out its setup at
-# the functional period, where chains from the south edge's scan_in pins
-# reached the strip's far end 52 ps late at global route.
-set_false_path -setup -to [get_pins -hierarchical */SI]

@@ -11,7 +11,22 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 
 # Port buffers
+# Timing repair removed the buffers of two splat inputs on their late paths
+# (top route run 7), so every port buffer is kept from here on.
 buffer_ports -inputs -outputs
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
 
 # Guides for the hop registers
 # The column entry registers go under their column's term inputs and the
