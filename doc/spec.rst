@@ -36,6 +36,19 @@ The lane count ``LANES`` is set once in the package ``rast_pkg``. It may be
 splat takes ``32/LANES`` cycles (4 at ``LANES = 8``, 16 at ``LANES = 2``).
 The planned value is 8.
 
+The RTL is frozen at ``LANES = 8`` with these die outlines. The tile's is
+set by 68% utilization of its scan netlist, the top's by its floorplan (two
+columns of four tiles on a 8.64 um row step over the SRAM strip). After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
+================  ================  ================  ===============
+Level             Width (um)        Height (um)       Area (um2)
+================  ================  ================  ===============
+``rast_tile``     179.280           89.640            16,070.7
+``rast_top``      372.816           504.630           188,134.1
+================  ================  ================  ===============
+
 Splat record
 ------------
 

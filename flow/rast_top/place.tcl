@@ -12,12 +12,13 @@ set_dont_use $dont_use_cells
 
 # Port buffers
 # Timing repair removed the buffers of two splat inputs on their late paths
-# (top route run 7), so every port buffer is kept from here on.
+# (top route run 7), so every port buffer is kept from here on. The scan
+# ports are left out, since the chain stitching replaces their ties.
 buffer_ports -inputs -outputs
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [string match scan_* [$bterm getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
