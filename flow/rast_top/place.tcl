@@ -14,19 +14,32 @@ set_dont_use $dont_use_cells
 # Timing repair removed the buffers of two splat inputs on their late paths
 # (top route run 7), so every port buffer is kept from here on. The scan
 # ports are left out, since the chain stitching replaces their ties.
+set existing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set existing [$inst getName] 1
+}
 buffer_ports -inputs -outputs
 set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [string match scan_* [$bterm getName]]} {
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $existing [$inst getName]]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend port_buffers [[$iterm getInst] getName]
+  set on_scan_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_* [$bterm getName]]} {
+          set on_scan_port 1
+        }
+      }
     }
   }
+  if {!$on_scan_port} {
+    lappend port_buffers [$inst getName]
+  }
 }
+puts "rast_top place: [llength $port_buffers] port buffers kept"
 set_dont_touch [get_cells $port_buffers]
 
 # Guides for the hop registers
