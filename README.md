@@ -13,49 +13,57 @@ register block and ten SRAMs.
 The design is described in `doc/`: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the implementation plan (`doc/plan.rst`),
 the integration notes (`doc/integration.rst`), the design review
-(`doc/design_review.rst`) and the test plan (`doc/verification.rst`).
+(`doc/design_review.rst`) and the test plan (`doc/verification.rst`). The
+routed top is pictured in `doc/images/rast_top_routed.png`.
 
 ## Status
 
-The design is not signed off. No whole sign-off run has been made yet at
-either level. The tile is routed with 0 router violations and meets setup
-by 1.3 ps after its ECO stage. The top is placed, and its clock tree, scan chains and routing
-are still to come. Figures come from the runs in `runs/` on commit 10e94ca
-unless the table says otherwise. Open items stand in `signoff/pending`.
+The RTL is frozen at `LANES = 8` (last RTL change 728bae7). Die outlines at
+the freeze: `rast_tile` 179.280 x 89.640 um, `rast_top` 372.816 x 504.630 um.
+
+The design is not signed off. Both levels are routed to GDS with 0 router
+violations. The tile's whole sign-off run and the top's are recorded in
+`runs/signoff.csv` and `runs/signoff_*.rst`, and every open item stands in
+`signoff/pending`. Figures come from the runs named in the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, tile | 690 ps, slack >= 0 | +1.3 ps setup, +5.3 ps hold at FF (routed, ECO, extracted) | tile ECO 1 |
-| core_clk at SS, top | 690 ps, slack >= 0 | -56.9 ps at placement, -12.9 ps on the top's own logic | top place 3 |
-| Throughput | 4.0 cycles per splat | 4.000 | sign-off bench, ccc90c9 |
-| Testbench, 11 runs | pass | pass in both simulators | sign-off bench, ccc90c9; four-state runs on 10e94ca |
-| Mutants | 85% and 70% caught | passed, 4 control survivors | sign-off mutants, ccc90c9 |
-| Tile insertion delay | 250 ps (plan) | 224 to 239 ps at SS, 141 to 156 ps at FF | tile route 2 |
-| Tile clock skew | 120 ps over the block | 15.3 ps at SS inside the tile | tile route 2 |
-| core_clk insertion and skew, top and tiles | 650 ps, 120 ps | not measured, no top tree yet | |
-| Hold buffers | under 7% of cell area | 2.26% in the tile | tile route 2 |
-| SLVT | at most 35% of cells | 9.9% tile, 5.7% top | tile route 2, top place 3 |
-| Tile utilization | 68% | 67.7% at the floorplan | tile place 1 |
-| Channels | 10 um or less | 9.96 um columns, 9.99 um rows | top place 3 check |
-| Cells, all levels | about 340,000 | 656,000 placed (8 x 71,952 + 80,661) | `runs/synthesis_size_1.rst` |
-| Idle power | 15% of full load | not measured | |
-| Static IR drop | 3% per rail | not measured | |
+| Setup at SS, tile | slack >= 0 | +12.9 ps (flow, extracted) | tile route 4 on 728bae7 |
+| Hold at FF, tile | slack >= 0 | +5.4 ps (flow, extracted) | tile route 4 on 728bae7 |
+| Setup at SS, top | slack >= 0 | see `runs/rast_top_route_2.rst` | top route 8 |
+| Hold at FF, top | slack >= 0 | see `runs/rast_top_route_2.rst` | top route 8 |
+| Router violations | 0 | 0 at both levels | tile route 4, top route 8 |
+| Throughput | 4.0 cycles per splat | 4.000 | sign-off bench, 12 runs |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage, f41d5b7 |
+| Tile insertion delay | 250 ps (plan) | 197 to 212 ps at SS, 124 to 138 ps at FF | tile route 4 |
+| Tile clock skew | inside the block | 15.8 ps at SS | tile route 4 |
+| core_clk insertion and skew, top and tiles | 650 ps, 120 ps | `make flat-timing`, see `runs/flat_timing_1.rst` | |
+| Hold buffers | under 7% of cell area | 1.60% tile, 2.38% top, 1.70% block | layout checks, top route 7 |
+| SLVT | at most 35% of cells | 10.55% tile, 19.37% top, 11.81% block | layout checks, top route 7 |
+| Tile utilization | 68% | 69.10% at placement | layout checks, tile route 4 |
+| Channels | 10 um or less | 5.40 um rows, 9.96 um columns | layout checks |
+| Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift`, both levels |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv`, both levels |
+| Cells, all levels | about 340,000 | about 671,000 placed | `runs/synthesis_size_1.rst` |
+| Idle power | 15% of full load | see `runs/idle_power_1.rst` | `make idle-power` |
+| Static IR drop | 3% per rail | see the sign-off records | sign-off ir |
 
 The cell count is well above the plan, with `LANES = 8` kept for the
 throughput requirement; `runs/synthesis_size_1.rst` gives the reasons.
 
 ## Building and testing
 
-The project needs the sign-off command `signoff`, OpenROAD, Verilator and
-the tools listed in `tools/README.rst`, which also says which tool runs each
-step. `build/` may be a link to a folder outside the checkout.
+The project needs the sign-off command `signoff`, OpenROAD, Verilator,
+KLayout and the tools listed in `tools/README.rst`, which also says which
+tool runs each step. `build/` may be a link to a folder outside the checkout.
 
-    make finish views LEVEL=rast_tile   # tile from RTL to GDS and views
-    make place LEVEL=rast_top           # top through placement
-    make equiv LEVEL=rast_tile          # equivalence with the RTL
-    make scan-shift LEVEL=rast_tile     # shift through every chain
-    make xcheck                         # no unknown control output after reset
+    make finish gds views LEVEL=rast_tile   # tile from RTL to GDS and views
+    make finish gds LEVEL=rast_top          # top on the tile's views
+    make equiv LEVEL=rast_top EQUIV_STAGE=6_final
+    make scan-shift LEVEL=rast_top SCAN_STAGE=6_final
+    make layout-checks flat-timing idle-power xcheck
+    make signoff                            # everything above, sign-off of both levels, hand-off folder
 
-The test command, which CI runs:
+`make signoff` runs outside CI. The test command, which CI runs:
 
     make -j2 ci
