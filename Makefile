@@ -201,5 +201,6 @@ clean-level:
 include flow/checks.mk
 include flow/layout_checks.mk
 include flow/timing_checks.mk
+include flow/power_checks.mk
 include flow/signoff.mk
 include flow/ci.mk

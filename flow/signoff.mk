@@ -29,7 +29,7 @@ own-checks: signoff-top
 	  "scan-shift LEVEL=rast_top BUILD=build/rast_top SCAN_STAGE=6_final" \
 	  "equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final" \
 	  "equiv LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
-	  xcheck layout-checks flat-timing; do \
+	  xcheck layout-checks flat-timing idle-power; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
