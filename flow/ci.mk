@@ -1,6 +1,6 @@
-# Landing checks: the sign-off command's function checks and mutants, the
-# flow at full size through detailed routing, the ECO and the finish at both
-# levels, the gate on slack and router violations, equivalence of each
+# Landing checks: the sign-off command's function checks, mutants and
+# coverage (from the RTL freeze on), the flow at full size through detailed
+# routing, the ECO and the finish at both levels, the gate on slack and router violations, equivalence of each
 # level's last netlist, early sign-off on each placed layout and the
 # floorplan checks. Each sub-make names its BUILD, because the parent
 # exports its own. The function checks and the flow share no files, so
@@ -15,9 +15,9 @@ SIGNOFF_OUT := build/signoff
 ci: ci-function ci-early ci-floorplan ci-gate ci-equiv
 
 ci-function:
-	signoff run signoff/rast_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
+	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/rast_tile.toml --only lock,design -j $(CI_SIGNOFF_CORES) \
+	signoff run signoff/rast_tile.toml --only lock,design,coverage -j $(CI_SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_tile_function
 
 ci-flow:
