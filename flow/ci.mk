@@ -6,7 +6,9 @@
 # exports its own. The function checks and the flow share no files, so
 # `make -j2 ci` runs them side by side.
 
-CI_THREADS ?= 8
+# Thread counts of the recorded runs, so that CI repeats them exactly
+CI_TILE_THREADS ?= 12
+CI_TOP_THREADS ?= 10
 CI_SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
 
@@ -21,8 +23,8 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/ci_tile_function
 
 ci-flow:
-	$(MAKE) finish views LEVEL=rast_tile BUILD=build/rast_tile THREADS=$(CI_THREADS)
-	$(MAKE) finish LEVEL=rast_top BUILD=build/rast_top THREADS=$(CI_THREADS)
+	$(MAKE) finish gds views LEVEL=rast_tile BUILD=build/rast_tile THREADS=$(CI_TILE_THREADS)
+	$(MAKE) finish LEVEL=rast_top BUILD=build/rast_top THREADS=$(CI_TOP_THREADS)
 
 ci-early: ci-flow
 	signoff run signoff/rast_tile.toml --early build/rast_tile/3_place.def -j $(CI_SIGNOFF_CORES) \
@@ -32,7 +34,7 @@ ci-early: ci-flow
 
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan LEVEL=rast_tile BUILD=build/rast_tile
-	DEF=build/rast_top/3_place.def openroad -exit -no_splash -threads $(CI_THREADS) \
+	DEF=build/rast_top/3_place.def openroad -exit -no_splash -threads 4 \
 	  scripts/check_top_floorplan.tcl
 
 ci-gate: ci-flow

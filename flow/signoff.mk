@@ -10,13 +10,13 @@ HANDOFF := build/handoff
 signoff: signoff-tile signoff-top own-checks handoff
 
 signoff-tile:
-	$(MAKE) finish gds views LEVEL=rast_tile BUILD=build/rast_tile
+	$(MAKE) finish gds views LEVEL=rast_tile BUILD=build/rast_tile THREADS=12
 	signoff run signoff/rast_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/rast_tile
 
 # The feed points of the IR-drop check follow the top's straps, so they are
 # generated from its final layout and must match the committed copy
 signoff-top: signoff-tile
-	$(MAKE) finish gds LEVEL=rast_top BUILD=build/rast_top
+	$(MAKE) finish gds LEVEL=rast_top BUILD=build/rast_top THREADS=10
 	python3 scripts/bump_sources.py build/rast_top/6_final.def build/rast_top/bumps.toml
 	cmp build/rast_top/bumps.toml signoff/rast_top.bumps.toml
 	signoff run signoff/rast_top.toml -j $(SIGNOFF_CORES) --out build/signoff/rast_top
