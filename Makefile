@@ -179,7 +179,7 @@ HIGHLIGHT_rast_tile := {fill_* blend_* term_out_*} $(foreach lane,0 1 2 3 4 5 6 
 HIGHLIGHT ?= $(HIGHLIGHT_$(LEVEL))
 IMAGE_SCRIPT ?= scripts/layout_image.tcl
 image: $(BUILD)/$(IMAGE_STAGE).def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(IMAGE) HIGHLIGHT="$(HIGHLIGHT)" \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(IMAGE) HIGHLIGHT="$(HIGHLIGHT)" MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" \
 	  openroad -exit -no_splash $(IMAGE_SCRIPT) > $(BUILD)/logs/image.log 2>&1
 	@test -s $(IMAGE) && echo "wrote $(IMAGE)"
 
@@ -188,7 +188,11 @@ tile-picture:
 	$(MAKE) image LEVEL=rast_tile WIDTH=800
 	convert build/rast_tile/3_place.png -colors 16 -strip PNG8:doc/images/rast_tile_placed.png
 
-# Small picture of the routed tile for the documents
+# Small pictures of the routed levels for the documents
+top-routed-picture:
+	$(MAKE) image LEVEL=rast_top IMAGE_STAGE=6_final IMAGE_SCRIPT=scripts/routed_image.tcl WIDTH=640
+	convert build/rast_top/6_final.png -colors 16 -strip PNG8:doc/images/rast_top_routed.png
+
 tile-routed-picture:
 	$(MAKE) image LEVEL=rast_tile IMAGE_STAGE=6_final IMAGE_SCRIPT=scripts/routed_image.tcl WIDTH=640
 	convert build/rast_tile/6_final.png -colors 16 -strip PNG8:doc/images/rast_tile_routed.png

@@ -301,14 +301,14 @@ set boundary_what ""
 foreach column {w e} {
   set tile u_tile_${column}0
   set launch {}
-  foreach pin [get_fanin -to [get_pins $tile/term_in_*] -startpoints_only -flat] {
+  foreach pin [get_fanin -to [get_pins $tile/term_in_*] -startpoints_only -flat -trace_arcs all] {
     set name [get_full_name $pin]
     if {[dict exists $late $name] && [group_of $name] eq "top"} {
       lappend launch $name
     }
   }
   set capture {}
-  foreach pin [get_fanout -from [get_pins $tile/drain_out_*] -endpoints_only -flat] {
+  foreach pin [get_fanout -from [get_pins $tile/drain_out_*] -endpoints_only -flat -trace_arcs all] {
     set instance [get_full_name [$pin instance]]
     if {[dict exists $clock_pin_of $instance] && [group_of $instance] eq "top"} {
       lappend capture [dict get $clock_pin_of $instance]

@@ -1,10 +1,12 @@
-# PNG of a routed layout from its DEF, signal wires on M2 to M6 over the
+# PNG of a routed layout from its DEF, signal wires on M2 to M7 over the
 # cells: run with QT_QPA_PLATFORM=offscreen, DEF and IMAGE in the
 # environment and an optional WIDTH in pixels
 source flow/platform.tcl
 
 read_lef $tech_lef
-foreach lef $cell_lefs {
+# A top also needs its macros' abstracts (MACRO_LEFS)
+set macro_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}]
+foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_def $::env(DEF)
@@ -16,7 +18,7 @@ set commands {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Layers/*" visible false
-  foreach layer {M2 M3 M4 M5 M6} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
 }
