@@ -10,3 +10,4 @@ rast_tile_eco_1,2026-12-24,rast_tile,eco,0.0,0.0,5.3,,0,11247,71954,6f0ceea
 rast_tile_route_3,2026-12-24,rast_tile,finish,13.4,0.0,5.0,0,0,11213,71546,0e7fcb7
 rast_tile_route_4,2026-12-24,rast_tile,finish,13.5,0.0,5.8,0,0,11202,71490,2e77a43
 rast_top_route_1,2026-12-24,rast_top,finish,-0.9,-0.9,6.4,3,0,12970,98961,6daa685
+rast_top_route_8,2026-12-24,rast_top,finish,6.8,0.0,6.8,3,0,13005,101241,56f4f1f
