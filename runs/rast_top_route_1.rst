@@ -74,3 +74,17 @@ Open
 
 The top's figures of flat timing across the tiles, idle power and IR drop
 come from the project's checks and the sign-off runs, recorded apart.
+
+Run 8
+-----
+
+The first sign-off of run 7 found two splat inputs without their port
+buffer, which repair had removed, and ``scan_in`` to SI paths 440.7 ps
+short at SS, because the flow had left SI setup out while sign-off times
+it in functional mode. Run 8 (56f4f1f) keeps the port buffers through
+repair and times SI setup again. It finished with setup +6.8 ps at SS, hold
++6.8 ps at FF, 0 router violations (global route overflow 3, all at the
+SRAM corner), 101,241 cells, SLVT 13.27% and hold buffers 2.30% of the
+standard-cell area. Its register insertion at SS runs from 392.8 to 442.2
+ps. CI on a clean clone of 3a6d2f8 repeated these figures exactly, and the
+``rast_top_flow_setup`` row left ``signoff/pending``.
