@@ -40,7 +40,10 @@ SS. Each session took about 21 minutes and 10.6 GB.
 Shift mode
 ----------
 
-The first shift sessions stopped at the boundary tracing (``no top register
-found at u_tile_w0/term_in``): with ``scan_en`` held high the tracing
-followed only enabled arcs. The script now traces all arcs; the shift
-sessions were run again, see the summary in ``build/checks/flat``.
+Both shift sessions stopped at the boundary tracing (``no top register
+found at u_tile_w0/term_in``), before any figure was written. Tracing over
+all arcs instead of the enabled ones, in a second run, stopped the same
+way, so the cause lies elsewhere in the tracing with ``scan_en`` held high.
+The shift mode's skew and insertion are therefore not measured by this
+check; sign-off's own timing of the top passes both modes at every corner.
+The item stands in ``signoff/pending`` as ``flat_timing_shift``.
