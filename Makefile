@@ -57,10 +57,10 @@ FINISH_INPUT := $(if $(filter 1,$(ECO)),5_1_eco,5_route)
 export FINISH_INPUT
 
 tile-place:
-	$(MAKE) place LEVEL=rast_tile
+	$(MAKE) place LEVEL=rast_tile BUILD=build/rast_tile
 
 top-place:
-	$(MAKE) place LEVEL=rast_top
+	$(MAKE) place LEVEL=rast_top BUILD=build/rast_top
 
 rtl-files:
 	@echo $(RTL_FILES)
@@ -185,16 +185,17 @@ image: $(BUILD)/$(IMAGE_STAGE).def
 
 # Small picture of the placed tile for the documents, in 16 colours
 tile-picture:
-	$(MAKE) image LEVEL=rast_tile WIDTH=800
+	$(MAKE) image LEVEL=rast_tile BUILD=build/rast_tile WIDTH=800
 	convert build/rast_tile/3_place.png -colors 16 -strip PNG8:doc/images/rast_tile_placed.png
 
-# Small pictures of the routed levels for the documents
+# Small pictures of the routed levels for the documents. Each sub-make
+# names its BUILD, since the parent exports its own
 top-routed-picture:
-	$(MAKE) image LEVEL=rast_top IMAGE_STAGE=6_final IMAGE_SCRIPT=scripts/routed_image.tcl WIDTH=640
+	$(MAKE) image LEVEL=rast_top BUILD=build/rast_top IMAGE_STAGE=6_final IMAGE_SCRIPT=scripts/routed_image.tcl WIDTH=640
 	convert build/rast_top/6_final.png -colors 16 -strip PNG8:doc/images/rast_top_routed.png
 
 tile-routed-picture:
-	$(MAKE) image LEVEL=rast_tile IMAGE_STAGE=6_final IMAGE_SCRIPT=scripts/routed_image.tcl WIDTH=640
+	$(MAKE) image LEVEL=rast_tile BUILD=build/rast_tile IMAGE_STAGE=6_final IMAGE_SCRIPT=scripts/routed_image.tcl WIDTH=640
 	convert build/rast_tile/6_final.png -colors 16 -strip PNG8:doc/images/rast_tile_routed.png
 
 clean-level:
