@@ -25,10 +25,10 @@ gds = "build/rast_tile/6_final.gds"
 lib = { slow = "build/rast_tile/views/rast_tile_ss.lib", typical = "build/rast_tile/views/rast_tile_tt.lib", fast = "build/rast_tile/views/rast_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are added by the layout flow"
+reason = "scan flops, lockup latches and chains are added by the layout flow; the RTL ties each tile's scan_in to 0, and the layout stitches it to the lockup latch at the end of the top's part of its chain, so the comparison holds those pins at the RTL's value"
 
 [[allow]]
 what = "latch"
