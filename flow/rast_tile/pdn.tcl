@@ -12,8 +12,11 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps every 5.4 um, a pair of nets each
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 strap pairs every 2.7 um, M6 pairs every 5.4 um. With M5 pairs every
+# 5.4 um, a rail carried a cell cluster's current up to 2.7 um to its via
+# stack, and the tile's sign-off read 0.588% of drop on VSS against its 0.5%
+# share; half the span quarters the rail's drop and halves each stack's
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid tile -layers {M1 M2}
