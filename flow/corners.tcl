@@ -44,3 +44,12 @@ if {$::clock_tree_built} {
 
 # SLVT stays out until a level frees it
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+
+# Once extracted parasitics are read, the constraints are read again, so
+# that port budgets follow the mean clock arrival on the extracted wires, as
+# sign-off reads them, and not on the estimate that they were first read on
+proc read_constraints_extracted {} {
+  global sdc_file
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}

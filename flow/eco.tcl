@@ -27,6 +27,7 @@ proc extract_and_read {name} {
   foreach corner $corners {
     read_spef -corner $corner $build/$name.spef
   }
+  read_constraints_extracted
 }
 
 # A late pin moves from a buffer's output to the buffer's input, which

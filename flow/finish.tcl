@@ -32,6 +32,7 @@ foreach corner {SS TT FF} {
 foreach corner $corners {
   read_spef -corner $corner $build/6_final_[string tolower $corner].spef
 }
+read_constraints_extracted
 
 set report $build/6_final_timing.rpt
 set stage 6_final
