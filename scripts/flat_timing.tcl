@@ -112,6 +112,32 @@ puts [format "loaded in %.0f s" [expr {($loaded_at - $started) / 1000.0}]]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Shift mode holds scan_en high. Held at 1 on a clock gate's SE pin, that
+# stops the gate's rising edge in this timer, so that no register behind a
+# gate would see core_clk. The hold moves from the port to the scan flops'
+# SE pins: their multiplexers select SI as in the shift mode, and the clock
+# gates, which pass the clock whenever SE is high, stay free.
+set held_scan_enables 0
+if {$mode eq "shift"} {
+  set scan_en_port [get_ports -quiet scan_en]
+  if {[llength $scan_en_port] != 1} {
+    fail "no scan_en port to move the shift mode's hold from"
+  }
+  unset_case_analysis $scan_en_port
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    set pin [get_pins -quiet [get_full_name $cell]/SE]
+    if {[llength $pin] != 1} {
+      fail "scan flop [get_full_name $cell] has no SE pin"
+    }
+    set_case_analysis 1 $pin
+    incr held_scan_enables
+  }
+  if {$held_scan_enables == 0} {
+    fail "no scan flop found to hold in shift"
+  }
+  puts "shift: scan_en held at the SE pins of $held_scan_enables scan flops"
+}
 puts [format "constraints read at %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
 # Annotation. An output or input port that drives nothing has no wire in any
@@ -389,6 +415,9 @@ puts $fp "top parasitics [expr {$top_spef eq "" ? "none (development run)" : $to
 puts $fp "tile netlist   $tile_netlist, for [llength $tiles] instances"
 puts $fp "tile parasitics $tile_spef"
 puts $fp "constraints    $sdc_file"
+if {$mode eq "shift"} {
+  puts $fp "scan_en        held at 1 on the SE pins of $held_scan_enables scan flops, not at the port"
+}
 puts $fp ""
 puts $fp "drivers without parasitics   [llength $unannotated]"
 puts $fp "drivers partly annotated     [llength $partial]"
