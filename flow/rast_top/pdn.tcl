@@ -15,9 +15,16 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# With the tiles' own power drawn through their M6 pins, the sparser grid
+# of M7 pairs every 10.8 um and 1.6 um M8 and M9 pairs every 10.8 um read
+# 3.98% of drop on VSS over a tile (limit 2.5%): M8 and M9, at about
+# 0.25 ohm/um for a 1.6 um strap, carried each bump's share of the tiles'
+# current. M8 and M9 carry no signals, so their pairs are at the deck's
+# widest (2 um, with the 1 um spacing that wide edges need) and closest;
+# M7, which signals use for 3% of its tracks, doubles its pairs.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
