@@ -66,3 +66,11 @@ Power
 The top's grid ends on M9 straps. Our IR-drop figure assumes a VDD and a VSS
 bump every 50 um in each direction (implementation plan, Power grid and IR
 drop), so the SoC's bump map over the block must be at least that dense.
+
+As built, the top's grid runs 2 um VDD and VSS straps on M8 and M9, a pair
+every 6 um (the widest strap the rules allow, at the spacing that wide
+edges need), and 0.544 um pairs on M7 every 5.4 um, which cross each
+tile's M6 supply straps. M8 and M9 carry no signals. Inside a tile, M5
+pairs every 2.7 um and M6 pairs every 5.4 um feed the M1 and M2 rails.
+The sign-off IR-drop figures, with each tile drawing its own run's power,
+are in the README's table.
