@@ -19,42 +19,47 @@ routed top is pictured in `doc/images/rast_top_routed.png`.
 ## Status
 
 The RTL is frozen at `LANES = 8` (last RTL change 728bae7). Die outlines at
-the freeze: `rast_tile` 179.280 x 89.640 um, `rast_top` 372.816 x 504.630 um.
+the freeze: `rast_tile` 179.280 x 89.640 um (16,070.7 um2), `rast_top`
+372.816 x 504.630 um (188,134.1 um2).
 
-The design is not signed off. Both levels are routed to GDS with 0 router
-violations and meet setup and hold at every corner in both modes in
-sign-off's own timing. The tile's whole sign-off run passed every check
-but IR drop (`runs/signoff_rast_tile_1.rst`); the top's first run had not
-ended, and its equivalence checks fail on the tiles' stitched scan inputs
-(`runs/signoff_rast_top_1.rst`). Every open item stands in
-`signoff/pending`. Figures come from the runs named in the table, on the
-RTL of 728bae7.
+`rast_tile` is signed off: its whole sign-off run 2 on commit 09a44ad ended
+in SIGNOFF PASS (`runs/signoff_rast_tile_2.rst`). The top's whole run 2
+started on commit 3be544a, on top route run 11 (`runs/rast_top_route_9.rst`);
+its verdict is given in `runs/signoff_rast_top_2.rst` once it has ended.
+Until then the top's figures below come from sign-off runs of single
+checks on the same layout. Open items stand in `signoff/pending`: the
+flow's own report of the top reads -16.3 ps on eight scan_out ports where
+sign-off reads +25.0 ps (`rast_top_flow_setup`).
+
+Figures come from the runs named in the table: tile route run 6 (29a7846),
+top route run 11 (6aadcc8), on the RTL of 728bae7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | slack >= 0 | +19.1 ps func, +4,714.9 ps shift | tile sign-off 1 |
-| Hold at FF, tile | slack >= 0 | +5.0 ps in both modes | tile sign-off 1 |
-| Setup at SS, top | slack >= 0 | +93.8 ps func, +4,519.0 ps shift | top sign-off 1 |
-| Hold at FF, top | slack >= 0 | +5.5 ps in both modes | top sign-off 1 |
-| Flat timing, top and tiles, func | slack >= 0 | setup +14.6 ps SS, hold +5.4 ps FF | flat timing 1 |
-| Router violations | 0 | 0 at both levels; sign-off routing and DRC pass at the tile | tile route 4, top route 8 |
-| Throughput | 4.0 cycles per splat | 4.000 | tile sign-off 1 bench, 12 runs |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage |
-| Mutants | sign-off bars | passed | tile sign-off 1 |
-| Tile insertion delay | 250 ps (plan) | 197 to 212 ps at SS, 124 to 138 ps at FF | tile route 4 |
-| core_clk insertion, top and tiles | 650 ps | 444.5 ps SS, 299.1 ps FF (func) | flat timing 1 |
-| core_clk skew, top and tiles | 120 ps | 68.9 ps SS, 58.5 ps FF (func) | flat timing 1 |
-| Neighbouring tiles, tile 0 against boundary | 30 ps | 11.1 ps, 11.2 ps at SS | flat timing 1 |
-| Hold buffers | under 7% of cell area | 1.60% tile, 2.30% top, 1.69% block | layout checks, top route 8 |
-| SLVT | at most 35% of cells | 10.55% tile, 13.27% top, 10.95% block | layout checks, top route 8 |
-| Tile utilization | 68% | 69.14% at placement | layout checks, tile route 4 |
-| Channels | 10 um or less | 5.40 um rows, 9.96 um columns | layout checks |
-| Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift`, both levels |
-| Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv`, both levels |
-| Idle power | 15% of full load | 0.94% (5.60 mW against 595.12 mW) | idle power 1, top route 7 |
-| Static IR drop, tile | 0.5% (plan share of 3%) | 0.588% on VSS, open | tile sign-off 1 |
-| Static IR drop, top | 2.5% (plan share of 3%) | not measured yet | |
-| Cells, all levels | about 340,000 | about 673,000 placed | `runs/synthesis_size_1.rst` |
+| Setup at SS, tile | slack >= 0 | +22.6 ps func, +4,677.6 ps shift; TNS 0 | tile sign-off 2 |
+| Hold at FF, tile | slack >= 0 | +4.7 ps in both modes; TNS 0 | tile sign-off 2 |
+| Setup at SS, top | slack >= 0 | +19.3 ps func, +4,503.3 ps shift; TNS 0 | top slack check on route 11 |
+| Hold at FF, top | slack >= 0 | +6.1 ps in both modes; TNS 0 | top slack check on route 11 |
+| Flat timing, top and tiles | slack >= 0 | func: setup +15.0 ps SS, hold +5.6 ps FF; shift: setup +3,326.9 ps SS, hold +4.6 ps FF | flat timing 2 |
+| Router violations | 0 | 0 at both levels; sign-off routing and DRC pass at the tile | tile route 6, top route 11, tile sign-off 2 |
+| Throughput | 4.0 cycles per splat | 4.000 | tile sign-off 2 bench, 12 runs |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | tile sign-off 2, CI |
+| Mutants | 85% of 30, 70% of 20 | 93.3%, 95.0% (tile) | tile sign-off 2 |
+| Tile insertion delay | 250 ps (plan) | 196 to 215 ps at SS, 124 to 143 ps at FF | tile route 6 |
+| core_clk insertion, top and tiles | 650 ps | 459.7 ps SS, 315.7 ps FF, both modes | flat timing 2 |
+| core_clk skew, top and tiles | 120 ps | 69.6 ps SS, 53.8 ps FF, both modes | flat timing 2 |
+| Neighbouring tiles, tile 0 against boundary | 30 ps | 10.2 and 11.3 ps at SS, 11.1 and 13.2 ps at FF | flat timing 2 |
+| Hold buffers | under 7% of cell area | 1.79% tile, 2.33% top, 1.85% block | layout checks, route 6 and 11 |
+| SLVT | at most 35% of cells | 10.31% tile, 19.82% top, 11.68% block | layout checks, route 6 and 11 |
+| Tile utilization | 68% | 69.12% at placement | layout checks, tile route 6 |
+| Channels | 10 um or less | 5.40 um rows, 9.96 um columns | layout checks, top route 11 |
+| Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift`, route 6 and 11 |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv`, route 6 and 11 |
+| Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
+| Idle power | 15% of full load | 1.07% (6.47 mW against 604.73 mW) | idle power 2 |
+| Static IR drop, tile | 0.5% (plan share of 3%) | 0.295% VDD, 0.254% VSS | tile sign-off 2 |
+| Static IR drop, top | 2.5% (plan share of 3%) | 1.34% VDD, 1.78% VSS, tiles at 42.31 mW each | top IR trial on route 11 |
+| Cells, all levels | about 340,000 | about 656,000 placed | layout checks; `runs/synthesis_size_1.rst` |
 
 The cell count is well above the plan, with `LANES = 8` kept for the
 throughput requirement; `runs/synthesis_size_1.rst` gives the reasons.
