@@ -16,3 +16,21 @@ rast_tile,setup_slack_ns,0.022646
 rast_tile,synth_cells,63522
 rast_tile,timed_endpoints,58902
 rast_tile,wire_length_um,491036
+rast_top,bench_cycles_per_splat,4
+rast_top,bench_idle_end_ns,14677.3
+rast_top,bench_idle_start_ns,13297.3
+rast_top,bench_load_end_ns,12708.8
+rast_top,bench_load_start_ns,3095.68
+rast_top,cell_area_um2,12907.6
+rast_top,core_area_um2,184362
+rast_top,die_area_um2,188134
+rast_top,excepted_endpoints,1772
+rast_top,exceptions,18
+rast_top,hold_slack_ns,0.006124
+rast_top,max_delays_ns,15.69
+rast_top,period_ns,0.69
+rast_top,power_mw,418.487
+rast_top,setup_slack_ns,0.01925
+rast_top,synth_cells,66861
+rast_top,timed_endpoints,56192
+rast_top,wire_length_um,727481

@@ -22,14 +22,12 @@ The RTL is frozen at `LANES = 8` (last RTL change 728bae7). Die outlines at
 the freeze: `rast_tile` 179.280 x 89.640 um (16,070.7 um2), `rast_top`
 372.816 x 504.630 um (188,134.1 um2).
 
-`rast_tile` is signed off: its whole sign-off run 2 on commit 09a44ad ended
-in SIGNOFF PASS (`runs/signoff_rast_tile_2.rst`). The top's whole run 2
-started on commit 3be544a, on top route run 11 (`runs/rast_top_route_9.rst`);
-its verdict is given in `runs/signoff_rast_top_2.rst` once it has ended.
-Until then the top's figures below come from sign-off runs of single
-checks on the same layout. Open items stand in `signoff/pending`: the
-flow's own report of the top reads -16.3 ps on eight scan_out ports where
-sign-off reads +25.0 ps (`rast_top_flow_setup`).
+Both levels are signed off. The tile's whole sign-off run 2 on commit
+09a44ad and the top's whole run 2 on commit 3be544a each ended in SIGNOFF
+PASS (`runs/signoff_rast_tile_2.rst`, `runs/signoff_rast_top_2.rst`). One
+item stays open in `signoff/pending`: the flow's own two-corner report of
+the top reads -16.3 ps on eight scan_out ports, where sign-off reads
++25.0 ps (`rast_top_flow_setup`, `runs/rast_top_route_9.rst`).
 
 Figures come from the runs named in the table: tile route run 6 (29a7846),
 top route run 11 (6aadcc8), on the RTL of 728bae7.
@@ -38,13 +36,13 @@ top route run 11 (6aadcc8), on the RTL of 728bae7.
 |---|---|---|---|
 | Setup at SS, tile | slack >= 0 | +22.6 ps func, +4,677.6 ps shift; TNS 0 | tile sign-off 2 |
 | Hold at FF, tile | slack >= 0 | +4.7 ps in both modes; TNS 0 | tile sign-off 2 |
-| Setup at SS, top | slack >= 0 | +19.3 ps func, +4,503.3 ps shift; TNS 0 | top slack check on route 11 |
-| Hold at FF, top | slack >= 0 | +6.1 ps in both modes; TNS 0 | top slack check on route 11 |
+| Setup at SS, top | slack >= 0 | +19.3 ps func, +4,503.3 ps shift; TNS 0 | top sign-off 2 |
+| Hold at FF, top | slack >= 0 | +6.1 ps in both modes; TNS 0 | top sign-off 2 |
 | Flat timing, top and tiles | slack >= 0 | func: setup +15.0 ps SS, hold +5.6 ps FF; shift: setup +3,326.9 ps SS, hold +4.6 ps FF | flat timing 2 |
-| Router violations | 0 | 0 at both levels; sign-off routing and DRC pass at the tile | tile route 6, top route 11, tile sign-off 2 |
-| Throughput | 4.0 cycles per splat | 4.000 | tile sign-off 2 bench, 12 runs |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | tile sign-off 2, CI |
-| Mutants | 85% of 30, 70% of 20 | 93.3%, 95.0% (tile) | tile sign-off 2 |
+| Router violations, DRC | 0 | 0 at both levels; sign-off routing and DRC pass at both | tile sign-off 2, top sign-off 2 |
+| Throughput | 4.0 cycles per splat | 4.000 | tile and top sign-off 2 bench |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | tile and top sign-off 2 |
+| Mutants | 85% of 30, 70% of 20 | tile 93.3% and 95.0%, top 93.3% and 85.0% | tile and top sign-off 2 |
 | Tile insertion delay | 250 ps (plan) | 196 to 215 ps at SS, 124 to 143 ps at FF | tile route 6 |
 | core_clk insertion, top and tiles | 650 ps | 459.7 ps SS, 315.7 ps FF, both modes | flat timing 2 |
 | core_clk skew, top and tiles | 120 ps | 69.6 ps SS, 53.8 ps FF, both modes | flat timing 2 |
@@ -58,7 +56,7 @@ top route run 11 (6aadcc8), on the RTL of 728bae7.
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Idle power | 15% of full load | 1.07% (6.47 mW against 604.73 mW) | idle power 2 |
 | Static IR drop, tile | 0.5% (plan share of 3%) | 0.295% VDD, 0.254% VSS | tile sign-off 2 |
-| Static IR drop, top | 2.5% (plan share of 3%) | 1.34% VDD, 1.78% VSS, tiles at 42.31 mW each | top IR trial on route 11 |
+| Static IR drop, top | 2.5% (plan share of 3%) | 1.34% VDD, 1.78% VSS, tiles at 42.31 mW each | top sign-off 2 |
 | Cells, all levels | about 340,000 | about 656,000 placed | layout checks; `runs/synthesis_size_1.rst` |
 
 The cell count is well above the plan, with `LANES = 8` kept for the
