@@ -104,7 +104,7 @@ $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 
 $(STAMPS)/finish: $(BUILD)/$(FINISH_INPUT).odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(FINISH_INPUT)" $(BUILD)/$(FINISH_INPUT).odb $(COMMON) $(TIMED_STAGE_FILES) \
-	  flow/finish.tcl scripts/check_fill.tcl $(wildcard flow/$(LEVEL)/finish.tcl tools/hooks/finish.tcl)
+	  flow/finish.tcl flow/final_timing.tcl scripts/check_fill.tcl $(wildcard flow/$(LEVEL)/finish.tcl tools/hooks/finish.tcl)
 
 $(STAMPS)/views: $(VIEW_INPUTS) FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(VIEW_SOURCE)" $(VIEW_INPUTS) $(COMMON) flow/views.tcl
@@ -138,10 +138,16 @@ $(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def $(BUILD)/5_1_eco.rpt &: $(STAMPS)/eco 
 	$(call run_router,eco)
 	@head -11 $(BUILD)/5_1_eco.rpt; tail -3 $(BUILD)/5_1_eco.rpt
 
+# Final slack comes from one session a corner, since the port budgets take
+# a single reference pin for all loaded corners
 FINAL_SPEF := $(foreach corner,ss tt ff,$(BUILD)/6_final_$(corner).spef)
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(FINAL_SPEF) &: $(STAMPS)/finish $(BUILD)/$(FINISH_INPUT).odb
+FINAL_TIMING := $(foreach corner,ss ff,$(BUILD)/6_final_timing_$(corner).rpt)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(FINAL_SPEF) $(FINAL_TIMING) &: $(STAMPS)/finish $(BUILD)/$(FINISH_INPUT).odb
 	$(call run_router,finish)
-	@head -11 $(BUILD)/6_final_timing.rpt; cat $(BUILD)/6_final_clock.rpt
+	$(call run_router,final_timing,TIMING_CORNER=SS,_ss)
+	$(call run_router,final_timing,TIMING_CORNER=FF,_ff)
+	@head -8 $(BUILD)/6_final_timing_ss.rpt; head -8 $(BUILD)/6_final_timing_ff.rpt | tail -3
+	@cat $(BUILD)/6_final_clock.rpt
 
 # Layout with the cells' own GDS, merged by KLayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

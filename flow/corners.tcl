@@ -5,7 +5,13 @@ source flow/platform.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
-set corners {SS FF}
+# The final report times each corner in a session of its own (TIMING_CORNER),
+# because the port budgets take one reference pin for all loaded corners
+if {[info exists ::env(TIMING_CORNER)]} {
+  set corners [list $::env(TIMING_CORNER)]
+} else {
+  set corners {SS FF}
+}
 # The flow's constraints time the scan paths beside the functional ones
 if {![info exists sdc_file]} {
   set sdc_file constraints/$level.flow.sdc

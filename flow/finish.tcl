@@ -1,6 +1,6 @@
-# Finishing stage: fillers, extraction and final timing at both corners,
-# final layout, netlist and parasitics. It starts from the ECO's checkpoint
-# where the level has that stage.
+# Finishing stage: fillers, extraction, clock tree figures, final layout,
+# netlist and parasitics. It starts from the ECO's checkpoint where the
+# level has that stage.
 set source [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_route"}]
 set input $::env(BUILD)/$source.odb
 set ::clock_tree_built 1
@@ -25,6 +25,7 @@ source scripts/check_fill.tcl
 
 # The kit has one set of extraction rules, so every corner takes the same
 # parasitics. Each loaded corner reads its own file, and TT's serves the views.
+# Slack is reported by flow/final_timing.tcl, one corner a session.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {SS TT FF} {
   write_spef $build/6_final_[string tolower $corner].spef
@@ -34,9 +35,6 @@ foreach corner $corners {
 }
 read_constraints_extracted
 
-set report $build/6_final_timing.rpt
-set stage 6_final
-source scripts/stage_report.tcl
 set clock_report $build/6_final_clock.rpt
 source scripts/clock_report.tcl
 

@@ -40,10 +40,13 @@ def main():
             text = report.read_text()
             checks.append(("place_setup", figure(text, r"^wns max (\S+)", report), "ps of setup slack at placement"))
         else:
-            report = build / "6_final_timing.rpt"
-            text = report.read_text()
-            checks.append(("setup", figure(text, r"^setup_ss_worst (\S+)", report), "ps of setup slack at SS"))
-            checks.append(("hold", figure(text, r"^hold_ff_worst (\S+)", report), "ps of hold slack at FF"))
+            # One report a corner, each from a session of its own
+            for corner in ("ss", "ff"):
+                report = build / f"6_final_timing_{corner}.rpt"
+                text = report.read_text()
+                for kind in ("setup", "hold"):
+                    slack = figure(text, rf"^{kind}_{corner}_worst (\S+)", report)
+                    checks.append((kind, slack, f"ps of {kind} slack at {corner.upper()}"))
             # The ECO stage routes last where a level has it
             route = build / "5_1_eco.rpt"
             if not route.exists():

@@ -1,5 +1,5 @@
-# Cell counts and timing of a stage, with the slow corner SS and the fast
-# corner FF loaded. Sourced by the stages with $report, $stage and $level.
+# Cell counts and timing of a stage at each loaded corner. Sourced by the
+# stages with $report, $stage, $level and $corners.
 
 proc worst_slack_of {scene delay} {
   with_output_to_variable text [list report_checks -scenes $scene -path_delay $delay -format slack_only]
@@ -43,28 +43,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-set setup_ss [worst_slack_of SS max]
-set hold_ff [worst_slack_of FF min]
 set fp [open $report w]
-puts $fp "level $level, $stage, corners SS and FF, propagated clocks, times in ps"
+puts $fp "level $level, $stage, corners [join $corners { and }], propagated clocks, times in ps"
 puts $fp [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt_cells [expr {100.0 * $slvt_cells / $cells}]]
 puts $fp [format "cell_area_um2 %.1f" $cell_area]
 puts $fp [format "hold_buffers %d, %.1f um2 (%.2f%% of cell area)" $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}]]
-puts $fp [format "setup_ss_wns %.1f" [expr {min($setup_ss, 0.0)}]]
-puts $fp [format "setup_ss_worst %.1f" $setup_ss]
+foreach corner $corners {
+  set name [string tolower $corner]
+  puts $fp [format "setup_${name}_worst %.1f" [worst_slack_of $corner max]]
+  puts $fp [format "hold_${name}_worst %.1f" [worst_slack_of $corner min]]
+}
 puts $fp [format "setup_tns %.1f" [total_negative_slack max]]
-puts $fp [format "hold_ff_worst %.1f" $hold_ff]
 puts $fp [format "hold_tns %.1f" [total_negative_slack min]]
-puts $fp [format "setup_ff_worst %.1f" [worst_slack_of FF max]]
-puts $fp [format "hold_ss_worst %.1f" [worst_slack_of SS min]]
 close $fp
 
 report_design_area >> $report
-foreach {scene delay} {SS max FF min} {
-  report_checks -scenes $scene -path_delay $delay -group_path_count 20 -format end >> $report
+foreach corner $corners {
+  foreach delay {max min} {
+    report_checks -scenes $corner -path_delay $delay -group_path_count 20 -format end >> $report
+  }
 }
-foreach {scene delay} {SS max FF min} {
-  report_checks -scenes $scene -path_delay $delay -group_path_count 3 \
-    -fields {slew capacitance fanout} -digits 1 >> $report
+foreach corner $corners {
+  foreach delay {max min} {
+    report_checks -scenes $corner -path_delay $delay -group_path_count 3 \
+      -fields {slew capacitance fanout} -digits 1 >> $report
+  }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
