@@ -2,7 +2,7 @@ rtl/rast_pkg.sv
 rtl/rast_clock_gate.sv
 rtl/rast_sram_256x128.sv
 tb/models/fakeram_256x128.sv
-tb/unit/asap7_icg_model.sv
+tb/unit/ICGx1_ASAP7_75t_R.sv
 rtl/rast_splat_input.sv
 rtl/rast_list_buffer.sv
 rtl/rast_weight.sv
