@@ -1,13 +1,35 @@
-run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-rast_tile_place_1,2026-12-24,rast_tile,place,23.0,0.0,-9.5,0.099,,11230,77077,623db5b
-rast_top_place_1,2026-12-24,rast_top,place,-113.4,-49901.4,29.2,0.096,,10482,78723,96c600a
-rast_top_place_2,2026-12-24,rast_top,place,-102.1,-1293.7,37.6,0.098,,11283,82261,ccae515
-rast_tile_cts_1,2026-12-24,rast_tile,cts,0.0,0.0,5.6,,,11595,76908,89783ce
-rast_tile_route_1,2026-12-24,rast_tile,route,0.0,0.0,5.1,0,0,11509,76831,89783ce
-rast_top_place_3,2026-12-24,rast_top,place,-56.9,-555.8,17.4,0.094,,10940,80661,10e94ca
-rast_tile_route_2,2026-12-24,rast_tile,route,-8.2,-38.9,4.4,0,0,11247,71952,10e94ca
-rast_tile_eco_1,2026-12-24,rast_tile,eco,0.0,0.0,5.3,,0,11247,71954,6f0ceea
-rast_tile_route_3,2026-12-24,rast_tile,finish,13.4,0.0,5.0,0,0,11213,71546,0e7fcb7
-rast_tile_route_4,2026-12-24,rast_tile,finish,13.5,0.0,5.8,0,0,11202,71490,2e77a43
-rast_top_route_1,2026-12-24,rast_top,finish,-0.9,-0.9,6.4,3,0,12970,98961,6daa685
-rast_top_route_8,2026-12-24,rast_top,finish,6.8,0.0,6.8,3,0,13005,101241,56f4f1f
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,kind,notes
+rast_tile_place_1,2026-12-24,rast_tile,place,23.0,0.0,-9.5,0.099,,11230,77077,623db5b,flow,overflow is the global placement's final density overflow
+rast_top_place_1,2026-12-24,rast_top,place,-113.4,-49901.4,29.2,0.096,,10482,78723,96c600a,flow,overflow is the global placement's final density overflow
+rast_top_place_2,2026-12-24,rast_top,place,-102.1,-1293.7,37.6,0.098,,11283,82261,ccae515,flow,overflow is the global placement's final density overflow
+rast_tile_cts_1,2026-12-24,rast_tile,cts,0.0,0.0,5.6,,,11595,76908,89783ce,flow,
+rast_tile_route_1,2026-12-24,rast_tile,route,0.0,0.0,5.1,0,0,11509,76831,89783ce,flow,
+rast_top_place_3,2026-12-24,rast_top,place,-56.9,-555.8,17.4,0.094,,10940,80661,10e94ca,flow,overflow is the global placement's final density overflow
+rast_tile_route_2,2026-12-24,rast_tile,route,-8.2,-38.9,4.4,0,0,11247,71952,10e94ca,flow,
+rast_tile_eco_1,2026-12-24,rast_tile,eco,0.0,0.0,5.3,,0,11247,71954,6f0ceea,flow,72 cells resized and 2 hold buffers
+rast_tile_route_3,2026-12-24,rast_tile,finish,13.4,0.0,5.0,0,0,11213,71546,0e7fcb7,flow,ports buffered; views with monotonic clock-to-output tables
+rast_tile_route_4,2026-12-24,rast_tile,finish,13.5,0.0,5.8,0,0,11202,71490,2e77a43,flow,layout of tile sign-off run 1
+rast_top_route_1,2026-12-24,rast_top,cts,-196.3,,,,,,,,flow,stopped after the clock tree; commit not recorded; record rast_top_route_1 covers runs 1 to 7
+rast_top_route_2,2026-12-24,rast_top,route,-203.8,,,8,,,,,flow,stopped at global route; commit not recorded
+rast_top_route_3,2026-12-24,rast_top,route,-247.4,,,,,,,,flow,stopped at global route; scan_out pins moved to the side edges; commit not recorded
+rast_top_route_4,2026-12-24,rast_top,route,,,,74,,,,,flow,stopped at global route; WNS not recorded; commit not recorded
+rast_top_route_5,2026-12-24,rast_top,route,-52.1,,,,,,,,flow,stopped at global route (SI setup at the functional period); commit not recorded
+rast_top_route_6,2026-12-24,rast_top,route,,,,,40,,,,flow,stopped after detailed route with 40 violations at tile w2; WNS not recorded; commit not recorded
+rast_top_route_7,2026-12-24,rast_top,finish,-0.9,-0.9,6.4,3,0,12970,98961,6daa685,flow,3 overflow edges with free tracks; scan_out[39] short
+rast_top_route_8,2026-12-24,rast_top,finish,6.8,0.0,6.8,3,0,13005,101241,56f4f1f,flow,port buffers kept and SI setup timed; layout of top sign-off run 1
+checks_1,2026-12-24,rast_top,,,,,,,,,1033154,check,equivalence and tile scan shift pass; four-state reset check failed on apb_pslverr
+flat_timing_1,2026-12-24,rast_top,finish,14.6,0.0,5.4,,,,,56f4f1f,check,tiles of tile route 4 in top route 8; func only (shift sessions stopped); insertion 444.5 ps and skew 68.9 ps at SS; commit is the top layout
+idle_power_1,2026-12-24,rast_top,finish,,,,,,,,6daa685,check,tile route 4 and top route 7; idle 5.60 mW against 595.12 mW at TT (0.94%)
+signoff_rast_tile_1,2026-12-24,rast_tile,signoff,19.1,0.0,5.0,,,11121.2,,5890a2b,signoff,SIGNOFF FAIL on tile route 4: IR drop 0.588% on VSS; drc passed with count not recorded; placed cells not recorded
+signoff_rast_top_1,2026-12-24,rast_top,signoff,10.3,0.0,5.5,,,,,5890a2b,signoff,partial on top route 8: equiv and rtl failed on the tiles' scan_in; drc power ir and others did not report; WNS is the first core_clk path (the record first gave +93.8 from the max-delay group)
+rast_tile_route_5,2026-12-24,rast_tile,finish,19.4,0.0,5.7,0,0,11250.1,72017,36dc10f,flow,M5 pairs every 2.7 um after the IR drop of tile sign-off 1
+rast_top_route_9,2026-12-24,rast_top,finish,-8.3,-11.6,5.3,1,0,13060.4,100292,36dc10f,flow,on the tile of route 5; scan_out[7] [55] [31] short in the flow report
+rast_tile_route_6,2026-12-24,rast_tile,finish,19.4,0.0,5.7,0,0,11250.1,72017,29a7846,flow,ECO and finish read the SDC again on extracted parasitics; final tile layout
+rast_top_route_10,2026-12-24,rast_top,finish,-7.9,-10.5,5.3,1,0,13060.4,100292,29a7846,flow,SDC read again on extracted parasitics; sign-off timing checks alone passed with setup +16.6 and hold +5.0
+rast_top_ir_trial_2,2026-12-24,rast_top,finish,,,,,,,,56f4f1f,check,power and IR drop of top route 8 with each tile at 41.47 mW: 3.41% VDD and 3.98% VSS against 2.5%; led to the grid of route 11
+rast_top_route_11,2026-12-24,rast_top,finish,-16.3,-50.4,6.1,3,0,13086.5,100449,6aadcc8,flow,M8 and M9 2 um pairs every 6 um and M7 every 5.4 um; final top layout; flow WNS on eight scan_out ports (pending rast_top_flow_setup) where sign-off reads +25.0
+rast_top_ir_trial_11,2026-12-25,rast_top,finish,,,,,,,,6aadcc8,check,418.5 mW with each tile at 42.31 mW; IR drop 1.34% VDD and 1.78% VSS against 2.5%
+flat_timing_2,2026-12-25,rast_top,finish,15.0,0.0,4.6,,,,,83bfd27,check,tile route 6 in top route 11; both modes; hold 4.6 is shift at FF (5.6 func); insertion 459.7 ps and skew 69.6 ps at SS
+idle_power_2,2026-12-25,rast_top,finish,,,,,,,,6aadcc8,check,tile route 6 and top route 11; idle 6.474 mW against 604.732 mW at TT (1.07%)
+signoff_rast_tile_2,2026-12-25,rast_tile,signoff,22.6,0.0,4.7,,0,11197.9,70228,09a44ad,signoff,"SIGNOFF PASS on tile route 6; IR drop 0.295% VDD and 0.254% VSS; sign-off counts cells without the 1,789 tap cells that the flow counts"
+signoff_rast_top_2,2026-12-25,rast_top,signoff,19.3,0.0,6.1,,0,12907.6,94313,3be544a,signoff,"SIGNOFF PASS on top route 11 and tile route 6; IR drop 1.34% VDD and 1.78% VSS; sign-off counts cells without the 6,136 tap cells that the flow counts"
