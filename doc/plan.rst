@@ -57,7 +57,7 @@ Signal                      Width     From, to         Meaning
                                                        tile's ``core_rst_n``
 ``apb_reset``               1         reset, regs      synchronized APB reset, active high
 ``core_in_reset_apb``       1         reset, regs      core-in-reset flag, on apb_clk
-============================  ========  ===============  ===============================================
+==========================  ========  ===============  ===============================================
 
 Timing between feeders, tiles and resolve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,6 +79,193 @@ front raises ``tiles_clock_enable`` at least ``TILE_WAKE`` (4) cycles before
 the first beat that it sends and holds it until ``TILE_CLOCK_HOLD`` (304)
 cycles after the last flag.
 
+Size
+----
+
+The requirements estimated about 38,000 cells for a tile and 35,000 for the
+top's own logic, about 340,000 placed cells in all. The frozen RTL (728bae7,
+``LANES = 8``) comes to 656,137 placed cells, 1.93 times that. Nothing was
+padded or cut to move the count.
+
+=====================  ==========  ==========  ==========  ==========  ====================
+Level                  Estimate    Synthesis   Placement   Final       Run
+=====================  ==========  ==========  ==========  ==========  ====================
+``rast_tile``, one     38,000      63,522      66,279      70,228      tile route 5 and 6
+``rast_top``, own      35,000      66,861      76,363      94,313      top route 9 and 11
+Eight tiles and top    340,000     575,037     606,595     656,137
+=====================  ==========  ==========  ==========  ==========  ====================
+
+Counts are standard cells without tap cells and without the 18 macros.
+Synthesis figures are the synthesis cell counts. Placement and final figures
+are the stage reports' ``cells`` lines less the tap cells (1,789 in a tile,
+6,136 in the top), so the tile's reports read 68,068 and 72,017 and the
+top's 82,499 and 100,449. The final figures equal the placed cells of tile
+sign-off run 2 and top sign-off run 2. Tile route run 6 reused the synthesis
+and placement of run 5, and top route run 11 the synthesis of run 9.
+
+By unit
+~~~~~~~
+
+Register cells carry their RTL path in the netlist (``g_lane[3].u_lane.``,
+``u_front.u_feeder.`` and so on), and so do all cells of the lanes, which
+synthesis keeps whole. The other cells have no path. We gave each of them to
+the unit whose registers it feeds, traced backwards from every register's
+inputs through the netlist, and a cell that feeds only ports or macros to
+the unit that drives it. Cells that the layout adds (clock, hold, repair and
+port buffers, lockup latches) are given out the same way. Totals are exact;
+the split between units is exact for registers and close for the rest.
+
+================================================  ==========  ==========  ==========  ==========
+Tile unit                                         Synthesis   Flops       Final       Added by
+                                                                                      layout
+================================================  ==========  ==========  ==========  ==========
+Pixel lane (``g_lane[N].u_lane``), each           6,854       1,525       7,137 to    315 to 673
+                                                  (lane 7:                7,497
+                                                  6,868)
+All eight lanes                                   54,846      12,200      58,279      3,668
+Tile's own logic (term register, fill and blend   8,666       2,292       11,945      3,441
+buffers, drain register and slot)
+Not traced to a unit                              10          0           4           0
+Tile                                              63,522      14,492      70,228      7,109
+================================================  ==========  ==========  ==========  ==========
+
+================================================  ==========  ==========  ==========  ==========
+Top unit                                          Synthesis   Flops       Final       Added by
+                                                                                      layout
+================================================  ==========  ==========  ==========  ==========
+``rast_front``, splat input                       1,288       375         4,304       3,049
+``rast_front``, list buffer, without SRAMs        1,559       512         4,148       2,593
+``rast_front``, feeders, weight lookup and term   35,896      5,994       47,607      11,259
+decode
+``rast_front``, other                             108         20          192         85
+``rast_back``, resolve                            20,509      2,419       24,159      3,738
+``rast_back``, pixel output                       2,760       782         3,951       1,193
+``rast_back``, drain receiver and other           881         398         2,580       1,723
+``rast_regs``                                     2,134       532         2,877       770
+``rast_reset``                                    33          18          117         83
+Top level (term entry registers and tile clock     1,626       592         3,949       2,724
+enables)
+Not traced to a unit                              67          0           429         130
+``rast_top`` own logic                            66,861      11,642      94,313      27,347
+================================================  ==========  ==========  ==========  ==========
+
+Synthesis counts are from the synthesized netlists of tile route run 5 and
+top route run 9; final counts from the final netlists of tile route run 6
+and top route run 11.
+
+Why the design is larger
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes hold most of a tile. Their two sum sets alone are 10,240 flops
+(32 pixels, two sets, 160 bits), and their multipliers are built from 4-bit
+slices over two stages so that they meet 690 ps, which costs flops that a
+slower clock would not need. In the top, the feeders' exact term arithmetic
+is 54% of the synthesized cells and the pipelined dividers of resolve 31%.
+
+``LANES`` may be 2, 4 or 8. Fewer lanes shrink only the lanes, so
+``LANES = 2`` would still give roughly 400,000 cells, and it takes 16
+cycles per splat. One splat every four cycles holds only at ``LANES = 8``,
+so we keep 8. Both levels stay under the size check of sign-off.
+
+Part of the count comes from flow settings rather than function:
+
+* Polarity inverters. Every ASAP7 flop that synthesis may use, the scan
+  flops included (``SDFHx1`` has only ``QN``), has an inverted output only,
+  and synthesis keeps each register's polarity. The synthesized tile holds
+  12,505 inverters, which bounds this cost from above. The earlier figure of
+  11,764 (the reworked tile at 10e94ca) is close to that total and well
+  above the count at the flops. Traced in the netlist, 4,970 inverters sit
+  directly on a flop's ``QN`` (4,661) or drive its ``D`` (1,552), some both.
+  That is 7.8% of the tile, about 40,000 cells over eight tiles. The final
+  tile holds 13,760 inverters, 4,988 of them at a flop. The top's
+  synthesized logic holds 12,795 inverters, 6,639 of them at a flop.
+* Lanes kept whole. Keeping each lane as one module, so that placement can
+  find its cells, cost about 9% more cells on the tile than a flat
+  synthesis, in a trial noted in the synthesis notes of the tools folder.
+  That trial was not repeated on the frozen RTL and no flat netlist of it
+  exists, so this figure is not a netlist count. At 9% it stands for about
+  5,200 cells a tile and 42,000 over eight tiles.
+* Layout buffers. The layout adds 7,109 cells to a tile (3,093 repair
+  buffers, 2,568 hold buffers, 880 port buffers, 567 clock buffers and one
+  slew buffer) and 27,347 to the top (14,648 slew and load buffers, 7,171
+  repair buffers, 731 wire-length buffers, 3,685 hold buffers, 666 clock
+  buffers, 382 port buffers and 64 lockup latches), counted by instance
+  name in the final netlists of tile route run 6 and top route run 11.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 2:1 rectangle at 68% utilization with its wide edges facing
+north and south. Its floorplan counts every flop as its scan twin, which
+gives 10,487.2 um2 of cells (tile route run 5) and a core of 15,422 um2 at
+68%. With a 1.08 um margin and a core of height h and width 2h + 2.16 um,
+h = 87.27 um, which rounds to 324 rows of 0.27 um (87.48 um). The die is
+then 89.640 um tall and 179.280 um wide, with a core of 177.12 x 87.48 um
+(15,494.5 um2). Placement put 10,761 um2 of cells in it, 69.5%.
+
+Signal pins sit on M5, four tracks (0.192 um) apart, all on the south and
+north edges:
+
+==============================  ======  ==================  ====================================
+Pins                            Edge    X (um)              Note
+==============================  ======  ==================  ====================================
+``term_in_*`` (292)             south   61.596 to 117.468   centred on the die
+``term_out_*`` (292)            north   61.596 to 117.468   same X as ``term_in``, bit for bit
+``drain_out_*`` (137)           south   119.676 to 145.788  2 um east of the term bus
+``drain_in_*`` (137)            north   119.676 to 145.788  same X as ``drain_out``
+Clock, ``clk_en``, reset,       south   56.748 to 59.436    west of the term bus, ``core_clk``
+``tile_id``, ``scan_en``,                                   nearest the middle
+chains 0 to 3
+Chains 4 to 7                   south   147.980 to 149.340  east of the drain bus
+==============================  ======  ==================  ====================================
+
+A tile therefore meets the next one in its column pin for pin across the
+channel. The root clock gate is fixed next to the ``core_clk`` pin and is
+an SLVT ``ICGx4``, because the RTL's ``ICGx1`` in RVT took 31 ps of the
+tree. The tile routes on M1 to M6.
+
+Top
+~~~
+
+The top is 372.816 um wide and 504.630 um tall, and holds two columns of
+four tiles above a south strip:
+
+* Width. Two tiles and a channel of at most 10 um (368.56 um), rounded down
+  to the 0.432 um step of sites and M5 tracks, give a core of 368.496 um,
+  and a 2.16 um margin on each side makes the die. The east column is
+  mirrored (``MY``) and flush with the east core edge, rounded to the site
+  grid at x = 191.400 um, so the channel between the columns is 9.96 um.
+* Tile rows. They repeat on 95.04 um, the tile's height plus 10 um rounded
+  down to 8.64 um, the common step of the rows and of the M2, M4 and M6
+  tracks. The channel between tile rows is 5.40 um. Tile 0 of each column
+  sits at 1.35 um into that step (y = 122.31 um), the phase at which tile
+  edges routed clean in top route run 6.
+* South strip. It is at least 120 um tall, and tall enough that the
+  standard cells fill at most 45% of its rows beside the SRAMs. The 120 um
+  floor governs, and the tile phase moves it to 120.15 um.
+* Height. The strip, four tiles, three 5.40 um channels and a 5.40 um band
+  above the last tile make a core of 500.31 um, and the margins the die.
+
+The ten SRAMs (16.72 x 84.0 um) lie flush with the south core edge in
+mirrored pairs that face each other across a 29.808 um pin channel (30 um on
+the 0.432 um step), 63.248 um a pair. At 20 um, global routing left 74 edges
+over capacity at the foot of these channels (top route run 4). The four list
+buffer pairs run east from the west core edge to x = 255.152 um, and the
+resolve pair sits at the east edge from x = 307.408 um. The gap between them
+holds the register block and the south pins. Soft blockages keep strip logic
+out of the tile channels.
+
+The splat input is on the west edge and the pixel output on the east edge,
+both on M4 just above the SRAMs (y = 88.2 to 117.0 um). APB, both clocks,
+both resets, ``scan_en``, ``scan_in`` and ``scan_out[64]`` are on the
+south edge on M5 between the SRAM groups (x = 257.2 to 305.4 um). Each core
+chain's ``scan_out`` is on the side edge in the channel under its tile, so
+that the chain's last stage reaches its pin in under 150 um. Signals route
+on M1 to M7, and M8 and M9 carry only power.
+
 Clocks and budgets
 ------------------
 
@@ -89,52 +276,101 @@ logic and wire per stage, which at SS is one 18x18 multiply, two 40-bit
 additions or a 64-entry table lookup. Every unit is pipelined to that, so no
 path inside one clock needs a multicycle exception.
 
-The clock tree is split between the levels:
+The clock tree is split between the levels. The last two columns give what
+was built, at SS and FF:
 
-======================================  ==========  =====================================
-Budget                                  Value       Why
-======================================  ==========  =====================================
-Insertion delay, port to any register   650 ps      requirement
-Top's tree to a tile's clock pin        300 ps      leaves 350 ps inside the tile
-Tile's own tree                         250 ps      one gate and four buffer levels
-Skew over the top and all tiles         120 ps      requirement
-Skew between neighbouring tiles         30 ps       term and drain hops cross them
-Top boundary registers against tile 0   30 ps       feeder and resolve hops cross them
-======================================  ==========  =====================================
+======================================  ======  ==================================  ==================  =====================
+Budget                                  Value   Why                                 As built            Run
+======================================  ======  ==================================  ==================  =====================
+Insertion delay, port to any register   650 ps  requirement                         459.7 and 315.7 ps  flat timing run 2
+Top's tree to a tile's clock pin        300 ps  leaves 350 ps inside the tile       see below
+Tile's own tree                         250 ps  one gate and four buffer levels     196.4 to 215.3 and  tile route run 6
+                                                                                    123.6 to 142.9 ps
+Skew over the top and all tiles         120 ps  requirement                         69.6 and 53.8 ps    flat timing run 2
+Skew between neighbouring tiles         30 ps   term and drain hops cross them      10.2 and 11.1 ps    flat timing run 2
+Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  11.3 and 13.2 ps    flat timing run 2
+======================================  ======  ==================================  ==================  =====================
 
 The top's tree feeds each tile's clock pin early by the tile's own insertion
 delay, which it reads from the tile's timing view, so that the registers of
-both levels arrive together.
+both levels arrive together. Its clock pins of tiles and SRAMs arrive
+between 238.6 and 427.6 ps at SS (top route run 11), and since the tile's
+own tree is at most 215.3 ps, the 650 ps limit leaves the top up to 435 ps
+to a tile pin. The latest register of the whole block arrives 190 ps before
+the limit at SS, and the skew over the block uses 58% of its budget.
 
 A term or drain hop runs from a flop in one tile, about 40 um to its edge,
-across a 10 um channel, and 40 um to a flop in the next tile. Each tile owns
-half of the period. Its term and drain inputs carry an input delay of 345 ps
-(10 ps at least), and its outputs an output delay of 345 ps. For hold, each
-output must change no sooner than 40 ps after the clock (an output delay of
--40 ps at the minimum), so that the receiver, 30 ps of neighbour skew and the
-8 ps hold uncertainty included, keeps a margin. Hold repair stays inside the
-tiles, where there is room for buffers.
+across a channel of 5.40 um, and 40 um to a flop in the next tile. Each
+tile owns half of the period. Its term and drain inputs carry an input
+delay of 345 ps (10 ps at least), and its outputs an output delay of 345 ps.
+For hold, each output must change no sooner than 40 ps after the clock (an
+output delay of -40 ps at the minimum), so that the receiver, 30 ps of
+neighbour skew and the 8 ps hold uncertainty included, keeps a margin. Hold
+repair stays inside the tiles, where there is room for buffers.
 
 Power grid and IR drop
 ----------------------
 
-The static drop limit of 3% of 0.63 V (18.9 mV) is shared out because the
-drops of the levels add: 0.5% (3.2 mV) inside a tile and 2.5% (15.8 mV) on
-the top's grid. The tile is fed over its M6 straps, which are its supply
-pins, so its own drop stays small. The top carries the whole block's current
-from the SoC's bumps down through M9, M8 and M7 to the tiles and the strip.
+The static drop limit of 3% per rail is shared out because the drops of
+the levels add: 0.5% inside a tile and 2.5% on the top's grid. Sign-off
+states the drop as a share of the 0.70 V nominal supply at the TT corner,
+where the power is taken (tile sign-off run 2 reads 2.06 mV as 0.295%), so
+the shares are 3.5 mV and 17.5 mV of the 21 mV. The tile is fed over its M6
+straps, which are its supply pins, so its own drop stays small. The top
+carries the whole block's current from the SoC's bumps down through M9, M8
+and M7 to the tiles and the strip.
 
-The top's sign-off feeds each rail at points standing for the SoC's bumps, not
-over every strap. We assume a bump array with one VDD and one VSS bump every
-50 um in each direction, each a 16 x 16 um pad on M9, with the feed points on
-the M9 straps under the pad. At the full-load estimate of about 2.5 W/mm2 for
-this block this gives about 2% of drop on the top's grid, within its 2.5%.
+==========  ===================================================  ===================================================
+Layer       Tile                                                 Top
+==========  ===================================================  ===================================================
+M1, M2      0.018 um rails on every row                          0.018 um rails on every row of the strip
+M5          0.12 um pairs every 2.7 um                           0.12 um pairs every 5.4 um
+M6          0.288 um pairs every 5.4 um, the supply pins (17     0.288 um pairs every 5.4 um
+            straps of each net)
+M7                                                               0.544 um pairs every 5.4 um, crossing the tiles'
+                                                                 M6 pins
+M8, M9                                                           2.0 um pairs every 6.0 um with 1.0 um spacing;
+                                                                 M9 is the supply pin
+==========  ===================================================  ===================================================
+
+The tile's M5 pitch was halved from 5.4 um after its sign-off run 1 read
+0.588% on VSS, where a rail carried a cell cluster's current up to 2.7 um to
+its via stack. The top's grid had 1.6 um M8 and M9 pairs and M7 pairs every
+10.8 um until a trial on top route run 8 with each tile's own power read
+3.41% on VDD and 3.98% on VSS. M8 and M9 carry no signals, so their pairs
+are at the deck's widest strap and closest spacing. Signals use 2.75% of
+M7's tracks (top route run 11), so its pairs could double.
+
+The top's sign-off feeds each rail at points standing for the SoC's bumps,
+not over every strap. We assume one VDD and one VSS bump every 50 um in each
+direction, the VSS array offset by 25 um both ways, each a 16 x 16 um pad on
+M9. A pad covers three straps of its net, and each strap is fed at three
+points under it. Over the die that is 70 VDD pads (630 points) and 63 VSS
+pads (567 points). The points follow the top's final straps and are
+regenerated from its layout.
+
+============  ==============  ==============  ======  ==================
+Level         VDD             VSS             Limit   Run
+============  ==============  ==============  ======  ==================
+Tile          0.295%          0.254%          0.5%    tile sign-off 2
+Top           1.34%           1.78%           2.5%    top sign-off 2
+Sum           1.64%           2.03%           3%
+============  ==============  ==============  ======  ==================
+
+The top's figures are estimates, because the SRAMs' power comes from their
+typical-only abstract. They were taken with each tile drawing its own
+sign-off power (42.31 mW) and 418.49 mW for the block in all, which over
+the die is 2.2 W/mm2. The sum adds each level's worst point, although the
+two worst points do not coincide.
 
 Scan
 ----
 
-A tile holds about 12,700 flops in eight chains of about 1,600. The top's
-own ``core_clk`` flops are spread over 64 chains, each of which continues
-through one tile chain, so a chain is about 1,750 flops long. The
-``apb_clk`` flops form a chain of their own. A lockup latch sits where a chain
-leaves the top for a tile.
+A tile's 14,492 flops form eight chains of 1,811 or 1,812 flops. The top's
+11,548 own ``core_clk`` flops are spread over 64 chains of 180 or 181 flops,
+each of which continues through a lockup latch into one tile chain, so a
+chain is 1,991 to 1,993 flops long. The 94 ``apb_clk`` flops form chain 64
+on their own. The latch sits where a chain leaves the top for a tile and is
+open while ``core_clk`` is low, so that skew between the top's tree and a
+tile's cannot make a hold race in shift. The scan shift check traced these
+chains in the final netlists of tile route run 6 and top route run 11.
