@@ -2,46 +2,81 @@ Petworth-RAST integration notes
 ===============================
 
 These notes are for the team that places ``rast_top`` in the SoC. The SoC
-carries two copies, one for each eye. Each is a hard macro with its own
-clock tree below ``core_clk`` and ``apb_clk``.
+carries two copies, one for each eye. Each is a hard macro of 372.816 x
+504.630 um with its own clock trees below ``core_clk`` and ``apb_clk``, and
+holds eight routed ``rast_tile`` instances and ten SRAMs. Both levels are
+signed off (tile sign-off run 2, top sign-off run 2).
 
-Hand-off views
---------------
+Every measured figure that these notes rely on stands once, in the table at
+the end, with the run that gave it. The text refers to its rows by name.
 
-==========================  =================================================
-View                        Made by
-==========================  =================================================
-Tile LEF, GDS, netlist      ``make finish views LEVEL=rast_tile``
-Tile Liberty, SS, TT, FF    the same, each corner in a session of its own
-Top GDS, netlists, SPEF     ``make finish LEVEL=rast_top`` (not built yet)
-Constraints                 ``constraints/rast_top.func.sdc`` and
-                            ``constraints/rast_top.shift.sdc``
-==========================  =================================================
+Pins
+----
 
-The top is not routed yet, so its GDS, SPEF and final netlist are not part
-of the current hand-off. The status table of the README says which figures
-exist and from which run.
+Signal pins are on M4 on the side edges and on M5 on the south edge. The
+supplies are the M9 straps, 2 um wide, a VDD and VSS pair every 6 um. Nothing
+of the block's own routing is above M7 except power.
+
+============================================  ======  =====  ==============================
+Pins                                          Edge    Layer  Position (um)
+============================================  ======  =====  ==============================
+``splat_*`` (148)                             west    M4     y = 88.2 to 102.3
+``pix_*`` (148)                               east    M4     y = 88.2 to 116.9
+``apb_*``, both clocks, both resets,          south   M5     x = 257.2 to 305.4
+``scan_en``, ``scan_in[64:0]``,
+``scan_out[64]``
+``scan_out[8t+7:8t]``, tiles w0 to w3 (t = 0  west    M4     under each tile: y = 119 to
+to 3)                                                        120, 214 to 215, 309 to 311,
+                                                             404 to 406
+``scan_out[8t+7:8t]``, tiles e0 to e3 (t = 4  east    M4     as on the west edge
+to 7)
+``VDD``, ``VSS``                              face    M9     pairs every 6.0 um
+============================================  ======  =====  ==============================
+
+The positions are pin centres in the final layout of top route run 11. The
+splat and pixel pins sit just above the SRAMs of the south strip, near the
+block's south corners. The tile's own pins are described in the
+implementation plan, Floorplan.
 
 Clock balancing
 ---------------
 
 Every port budget counts from the mean arrival of the port's clock at the
-block's registers, not from the ``core_clk`` pin. A neighbour that drives
-``splat_*`` or takes ``pix_*`` must therefore be clocked with the block's own
-insertion delay, within the skew budget. The tile's tree measures 226 to
-236 ps at SS and 144 to 154 ps at FF from its clock pin (tile route run 1).
-The top's tree adds up to 300 ps above it by plan, for at most 650 ps in all.
-The final figures for each corner come with the routed top.
+block's registers, not from the clock pin. A neighbour that drives
+``splat_*`` or takes ``pix_*`` must therefore be clocked with the block's
+own insertion delay, within the port skew. That delay, at each corner, is
+the row "Mean arrival at the registers" of the table. The rows above it give
+the spread of the top's and the tiles' registers, and the last two clock
+rows show that the whole block stays within its 650 ps of insertion and 120
+ps of skew. The APB ports work the same way with the much shorter delay of
+``apb_clk``.
+
+The top's tree feeds each tile's clock pin early by the tile's own tree, so
+the registers of both levels arrive together.
 
 Resets and idle
 ---------------
 
-Both resets are synchronous and active low. ``core_rst_n`` must be held for
-at least 48 ``core_clk`` cycles and 4 ``apb_clk`` cycles, and ``apb_rst_n``
-for at least 8 ``apb_clk`` cycles, with the clocks running. Either can be
-asserted alone. Between frames, with no screen tile queued and the APB bus
-quiet, every functional clock gate closes. The SoC does not need to stop
-``core_clk`` to reach the idle power figure.
+Both resets are synchronous and active low, and either can be asserted
+alone. Each enters a two-flop synchronizer in its own domain and is bounded
+like an asynchronous input, so the SoC's reset tree need not be balanced to
+the block's clock tree. The clocks must run during reset.
+
+===============  =========  ===============================================
+Reset            Clock      Minimum length
+===============  =========  ===============================================
+``core_rst_n``   core_clk   48 ``core_clk`` cycles and 4 ``apb_clk`` cycles
+``apb_rst_n``    apb_clk    8 ``apb_clk`` cycles
+===============  =========  ===============================================
+
+The core reset covers its synchronizer, three distribution stages, the
+tile's input register, one cycle with every clock gate open, and the trip
+of the core-in-reset flag to the APB side and back. What each reset clears
+is in the specification, Resets.
+
+Between frames, with no screen tile queued and the APB bus quiet, every
+functional clock gate closes. The SoC does not need to stop ``core_clk`` to
+reach the idle figure in the table.
 
 Scan
 ----
@@ -49,28 +84,112 @@ Scan
 The block has 65 chains on ``scan_in[64:0]`` and ``scan_out[64:0]``, with
 ``scan_en`` as the shift enable for both clocks. Shift runs at 100 MHz.
 Chain k (0 to 63) starts at ``scan_in[k]`` on the south edge, runs through
-180 or 181 of the top's flops, then through a lockup latch (open while
+the top's own ``core_clk`` flops, then through a lockup latch (open while
 ``core_clk`` is low) into chain ``k mod 8`` of tile ``k / 8`` (in the order
-w0 to w3, e0 to e3), and leaves at ``scan_out[k]``. A chain is 1,991 to 1,993
-flops long. Because a core chain ends inside its tile, ``scan_out[k]`` sits
-on the west edge (tiles w0 to w3) or the east edge (e0 to e3) in the gap
-under its tile. Chain 64 holds the 94 ``apb_clk`` flops, with both of its
-ports on the south edge. The latch holds the last top bit through the high
-phase of the clock, so skew between the top's tree and a tile's tree cannot
-make a hold race in shift. Chain data inverts at every flop, and the shift
-simulation checks every chain of both levels' final netlists.
+w0 to w3, e0 to e3), and leaves at ``scan_out[k]`` on the side edge under
+that tile. Chain 64 holds the ``apb_clk`` flops, with both of its ports on
+the south edge. The latch holds the last top bit through the high phase of
+the clock, so skew between the top's tree and a tile's cannot make a hold
+race in shift. Some chains invert their data and others do not, and the
+shift check traced each one in the final netlists.
 
 Power
 -----
 
-The top's grid ends on M9 straps. Our IR-drop figure assumes a VDD and a VSS
-bump every 50 um in each direction (implementation plan, Power grid and IR
-drop), so the SoC's bump map over the block must be at least that dense.
+The top's grid ends on its M9 straps. Below them, M8 repeats the 2 um pairs
+every 6 um, M7 has 0.544 um pairs every 5.4 um that cross each tile's M6
+supply straps, and inside a tile M5 pairs every 2.7 um and M6 pairs every
+5.4 um feed the M1 and M2 rails. M8 and M9 carry no signals.
 
-As built, the top's grid runs 2 um VDD and VSS straps on M8 and M9, a pair
-every 6 um (the widest strap the rules allow, at the spacing that wide
-edges need), and 0.544 um pairs on M7 every 5.4 um, which cross each
-tile's M6 supply straps. M8 and M9 carry no signals. Inside a tile, M5
-pairs every 2.7 um and M6 pairs every 5.4 um feed the M1 and M2 rails.
-The sign-off IR-drop figures, with each tile drawing its own run's power,
-are in the README's table.
+The top's IR-drop figure assumes one VDD and one VSS bump every 50 um in
+each direction, the VSS array offset by 25 um in both, each a 16 x 16 um pad
+on M9 that feeds the three straps of its net under it. Over the die that is
+70 VDD and 63 VSS pads. The SoC's bump map over the block must be at least
+that dense, or the top's share of the drop must be checked again. The 3%
+limit is shared out as 0.5% inside a tile and 2.5% on the top's grid, of
+the 0.70 V nominal supply, and both levels' figures are in the table.
+
+Full-load power is taken over the load window of the testbench's sustained
+workload (one splat every four cycles) and idle power over the quiet window
+that follows it. The idle-power check simulates that workload on the RTL,
+gives the activity of every register output, clock gate pin and input port
+to the final netlists of both levels, lets the timer propagate the rest, and
+prices both windows at TT with the extracted parasitics of the top and the
+eight tiles. Sign-off's power is a different sum (each tile at its own
+run's figure, the top's own cells and the SRAMs) and is listed apart.
+Figures that include the SRAMs rest on their typical-only abstract and are
+estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the set into ``build/handoff`` from the final
+layouts, and ``make signoff`` does so after signing off both levels. The
+manifest lists every file with its checksum.
+
+=========================  ============================  =====================================
+View                       ``rast_tile``                 ``rast_top``
+=========================  ============================  =====================================
+LEF                        abstract                      macro abstract for the SoC
+GDS                        final layout                  final layout with the eight tiles
+                                                         merged
+Netlist                    final                         final, with the tile's netlist
+SPEF                       SS, TT, FF                    SS, TT, FF
+Liberty                    SS, TT, FF                    SS, TT, FF, as a macro
+Constraints                                              functional and shift mode, written
+                                                         out for each corner
+Manifest                   checksums of every file
+=========================  ============================  =====================================
+
+The written-out constraints carry the port budgets' reference as numbers, so
+that they read in any timer without the sign-off command's SDC procedures,
+which the project's own constraint files source. The SRAMs are the kit's
+``fakeram_256x128`` abstracts, which have no layout, so the top's GDS holds
+their cells empty and the SoC must bind the real macro in their place.
+
+Measured figures
+----------------
+
+Clock figures are ``core_clk`` unless named otherwise. "Flow" figures come
+from the final clock report of the level, "flat" figures from flat timing
+over the top with all eight tiles' netlists and parasitics.
+
+========================================  ============================================  ====================
+Figure                                    Value                                         Run
+========================================  ============================================  ====================
+Tile tree, clock pin to the tile's        196.4 to 215.3 ps at SS, 123.6 to 142.9 ps    tile route run 6
+registers (flow)                          at FF, 14,492 registers
+Tile mean arrival (sign-off)              188.2 ps SS, 145.6 ps TT, 123.8 ps FF         tile sign-off run 2
+Top tree, port to the top's registers     404.7 to 458.9 ps at SS, 275.6 to 310.3 ps    top route run 11
+(flow)                                    at FF, 11,558 sinks
+Top tree, port to tile and SRAM clock     238.6 to 427.6 ps at SS, 165.7 to 291.8 ps    top route run 11
+pins (flow)                               at FF
+``apb_clk`` tree, port to registers       60.0 to 61.1 ps at SS, 37.3 to 38.4 ps at     top route run 11
+(flow)                                    FF, 94 registers
+Mean arrival at the registers, the port   ``core_clk`` 406.6 ps SS, 321.4 ps TT, 277.1  top sign-off run 2
+budgets' reference                        ps FF; ``apb_clk`` 54.9 ps SS, 41.5 ps TT,
+                                          34.7 ps FF
+Port skew of ``core_clk`` in functional   26.2 ps SS, 13.8 ps TT, 9.3 ps FF             top sign-off run 2
+mode (limit 34.5 ps)
+Insertion to the latest register of the   459.7 ps SS, 315.7 ps FF, both modes          flat timing run 2
+block (flat, limit 650 ps)
+Skew over the block's 127,558 clock       69.6 ps SS, 53.8 ps FF, both modes            flat timing run 2
+sinks (flat, limit 120 ps)
+Scan chains of a tile                     8, of 1,811 or 1,812 flops                    scan shift check,
+                                                                                        tile route run 6
+Scan chains of the top                    chains 0 to 63 of 1,991 to 1,993 flops (180   scan shift check,
+                                          or 181 of the top's, a latch, one tile        top route run 11
+                                          chain); chain 64 of 94 flops; 127,578 flops
+                                          in all
+Shift-mode setup slack at 100 MHz         +4,503.3 ps SS                                top sign-off run 2
+Output setup at ``scan_out[39]``, the     +25.0 ps SS at sign-off; -16.3 ps in the      top sign-off run 2,
+worst output                              flow's two-corner report, which stays open    top route run 11
+Full-load power, standard cells at TT     604.73 mW, and 33.86 mW of SRAMs              idle power run 2
+Idle power, standard cells at TT (limit   6.47 mW, 1.07% of full load                   idle power run 2
+15%)
+Sign-off power at TT, load window         tile 42.31 mW; top 418.49 mW with the tiles   tile sign-off run 2,
+                                          and SRAMs (estimate)                          top sign-off run 2
+Static IR drop in a tile (limit 0.5%)     VDD 0.295% (2.06 mV), VSS 0.254% (1.78 mV)    tile sign-off run 2
+Static IR drop on the top's grid (limit   VDD 1.34% (9.38 mV), VSS 1.78% (12.5 mV),     top sign-off run 2
+2.5%)                                     estimate
+========================================  ============================================  ====================
