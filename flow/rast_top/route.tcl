@@ -13,12 +13,12 @@ set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0
 
-# With that, one to three edges stay one track over, all in the die's
-# margin under the pin-side corner of the third list buffer SRAM, with
+# With that, one to five edges stay one track over, all in the die's
+# south margin under the pin-side corners of the list buffer SRAMs, with
 # tracks still free on them. The detailed router left no violation there
-# in top route run 6, so it starts with up to four such edges and its
-# violation count decides.
-set route_overflow_limit 4
+# in top route runs 6 and 12, so it starts with up to six such edges and
+# its violation count decides.
+set route_overflow_limit 6
 
 # More rounds of rip-up before the route is judged. With the default, eight
 # or nine edges stayed over by a track in the strip, near the list buffer's
