@@ -54,7 +54,17 @@ endef
 # zero exit and its own PASS line
 define run_sim
 mkdir -p $(dir $(2))
-$(SIM_TOOL) sim -nospecify --threads $(THREADS) --top $(1) $(3) > $(2) 2>&1; status=$$?; \
+$(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) $(3) > $(2) 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL) ' $(2) || { tail -20 $(2); echo "FAIL $(1): no result line in $(2)"; }; \
   grep -q '^PASS ' $(2) && test $$status -eq 0
+endef
+
+# run_bench LOG FILES PLUSARGS: one run of the top testbench in four states,
+# every register starting unknown; it passes only with a zero exit and the
+# testbench's BENCH PASS line
+define run_bench
+mkdir -p $(dir $(1))
+$(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top rast_tb $(2) $(3) > $(1) 2>&1; status=$$?; \
+  grep -E '^BENCH (PASS|FAIL)' $(1) || { tail -20 $(1); echo "FAIL rast_tb: no result line in $(1)"; }; \
+  grep -q '^BENCH PASS' $(1) && test $$status -eq 0
 endef
