@@ -1,11 +1,11 @@
-# Checks of the netlists and the RTL: make equiv|scan-shift LEVEL=..., make xcheck
+# Checks of the netlists and the RTL: make equiv|scan-shift LEVEL=..., make xcheck|bench4|reset-start
 
 CHECKS := build/checks/$(LEVEL)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
   $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: equiv scan-shift xcheck
+.PHONY: equiv scan-shift xcheck bench4 reset-start
 
 # Netlist of a router checkpoint, without taps
 $(CHECKS)/%.v: $(BUILD)/%.odb
@@ -59,6 +59,44 @@ XCHECK_OUT ?= build/checks/xcheck
 xcheck:
 	$(call run_sim,rast_top_xcheck_tb,$(XCHECK_OUT)/sim.log,$(XCHECK_RTL) tb/models/fakeram_256x128.sv \
 	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/xcheck/rast_top_xcheck_tb.sv)
+
+# The top testbench in four states, every register starting unknown.
+# BENCH4_RTL takes another copy of the RTL.
+BENCH4_TESTS ?= workload random chunks edge backpressure config order apb reset_core reset_apb \
+  reset_both reset_access
+BENCH4_SEED ?= 1
+BENCH4_RTL ?= $(RTL_FILES_rast_top)
+BENCH4_OUT ?= build/checks/bench4
+BENCH4_FILES = $(BENCH4_RTL) tb/models/fakeram_256x128.sv \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v model/rast_model.sv tb/rast_tb.sv
+
+bench4: $(addprefix bench4-,$(BENCH4_TESTS))
+
+bench4-%:
+	$(call run_bench,$(BENCH4_OUT)/$*.log,$(BENCH4_FILES),+test=$* +seed=$(BENCH4_SEED) +period_ns=0.69)
+
+# First screen tile after a minimum core reset, in two states, with the
+# registers that have no reset started at zeros, ones and a pattern. The
+# last two runs start every other register at random.
+START_RTL ?= $(RTL_FILES_rast_top)
+START_OUT ?= build/checks/reset_start
+
+reset-start:
+	mkdir -p $(START_OUT)
+	verilator --binary --timing -j $(THREADS) --top-module rast_top_start_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --Mdir $(START_OUT)/obj -o rast_top_start_tb \
+	  $(START_RTL) tb/models/fakeram_256x128.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  model/rast_model.sv tb/xcheck/rast_top_start_tb.sv > $(START_OUT)/build.log 2>&1 \
+	  || { tail -20 $(START_OUT)/build.log; exit 1; }
+	@status=0; \
+	for run in "zeros 0" "ones 0" "pattern 0" "pattern 1" "pattern 2"; do \
+	  set -- $$run; log=$(START_OUT)/$$1_$$2.log; \
+	  if [ $$2 = 0 ]; then random=; else random="+verilator+rand+reset+2 +verilator+seed+$$2"; fi; \
+	  $(START_OUT)/obj/rast_top_start_tb +start=$$1 $$random > $$log 2>&1; result=$$?; \
+	  grep -E '^(PASS|FAIL) ' $$log || { tail -5 $$log; echo "FAIL reset start $$1 $$2: no result line"; }; \
+	  grep -q '^PASS ' $$log && [ $$result -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # The whole testbench's workload at two lanes, built from a copy of the RTL
 # whose package sets LANES = 2. It runs outside CI, at 16 cycles a splat.
