@@ -22,7 +22,8 @@ DR1   high      A 64-splat list followed by a 1,024-splat list   Records rotate 
 DR2   high      A minimum-length core reset while every clock    Every gate is held open while its reset is       ``bench:reset_core`` (reset
                 gate is closed leaves gated flops in their old   asserted and for one cycle after, and the        while idle, then one tile and
                 state, so ``pix_valid`` can be 1 after reset.    minimum reset length counts that cycle.          every register read back), and
-                                                                                                                  the four-state reset run
+                                                                                                                  ``make xcheck``, ``make bench4``
+                                                                                                                  and ``make reset-start``
 DR3   high      An APB write in flight when ``core_rst_n``       A core-in-reset flag, synchronized to            ``bench:reset_core`` (reset in
                 asserts is performed, erased or repeated         ``apb_clk``, makes the APB side answer PSLVERR   each core cycle of a transfer,
                 depending on phase, and never gets PSLVERR.      and withdraw its request. After reset the core   several phases, access in the
@@ -36,8 +37,8 @@ DR5   medium    A side signal marks the end of a screen tile     The term packet
                 in one cycle for all tiles, while the last       tile swaps after that splat and counts its       opaque boundary splats that
                 splat reaches tile 3 three cycles later.         drain slot from it.                              differ in colour)
 DR6   medium    Truncating T after each multiply makes the       No change. An order-free T needs a log table in  ``bench:order`` (lists sent
-                result depend on list order (alpha codes 51,     each lane. The model blends in arrival order and twice, shuffled, within the
-                170, 251, 160 give T = 129 or 128).              the specification bounds the difference.         bound), model self-test
+                result depend on list order (alpha codes 51,     each lane. The model blends in arrival order     twice, shuffled, within the
+                170, 251, 160 give T = 129 or 128).              and the specification bounds the difference.     bound), model self-test
 DR7   low       ``LANES = 2`` set in the tile alone leaves the   ``LANES`` is set once in ``rast_pkg`` and the    ``make lanes2`` outside CI,
                 feeders at one splat every four cycles.          feeders' interval follows it.                    measuring 16.0 cycles per splat
 DR8   medium    The locked cell ceiling is twice the estimate,   No change to the limit. The project counts       Cell counts at each synthesis
@@ -52,9 +53,18 @@ DR10  medium    Term and drain hops between the top and tile 0   The top's bound
 ====  ========  ===============================================  ===============================================  ==============================
 
 The runs of DR9 and DR10 need the routed top, which does not exist yet, so
-those two findings are fixed in the plan but not yet covered by a run. DR2's
-four-state run is ``make xcheck`` together with the whole testbench in the
-four-state simulator, where every run now passes.
+those two findings are fixed in the plan but not yet covered by a run.
+
+DR2 is covered in four states by ``make xcheck`` and ``make bench4``, which
+runs every testbench run in the four-state simulator, and in two states by
+``make reset-start``, which starts the registers without a reset at zeros,
+ones and a pattern before a minimum-length core reset and checks the first
+screen tile. On commit ``f431d91`` all twelve four-state runs and all five
+reset start runs pass. The four-state failure at beat 0 of the first tile,
+seen on the RTL of ``664609b``, came from the tiles' free-running
+``hold_count`` and was pessimism of the simulator, because the same RTL
+passes every reset start run in two states. The Four-state start section of
+the test plan gives the trace.
 
 Second review
 -------------

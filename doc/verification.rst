@@ -215,6 +215,49 @@ The model self-test builds from three files::
 The testbench and the self-test also run unchanged in the four-state
 simulator, with the same files and plusargs.
 
+Four-state runs and the reset start check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A four-state start shows whether a core reset alone brings the block to a
+state from which the first screen tile is right. Two make targets cover it,
+and ``make signoff`` runs both.
+
+================  ==========================================================
+Target            Runs
+================  ==========================================================
+``bench4``        every run of the table above with seed 1 in the four-state
+                  simulator, every register starting unknown. Each must end
+                  with ``BENCH PASS``.
+``reset-start``   ``tb/xcheck/rast_top_start_tb.sv`` in Verilator, five times
+================  ==========================================================
+
+The reset start bench loads a start state at time 0 into the registers that
+the first screen tile depends on and that a four-state start leaves
+unknown. These are the held-entry turn ``hold_count`` and the opacity
+registers of every tile (``splat_opacity`` and each lane's ``opacity``) and
+every register of ``u_back`` without a reset, that is the drain boundary
+data, the tile and background slots, the resolve pipeline and the packing
+and queue entries of ``u_pixel_out``. It then holds ``core_rst_n`` low for
+exactly 48 core cycles, sends one screen tile of 40 splats with the reset
+configuration and compares its 64 beats and framing with the model.
+
+===============  ========================================================
+Start            Loaded values
+===============  ========================================================
+zeros            all bits 0, other registers at 0
+ones             all bits 1, other registers at 0
+pattern          ``hold_count`` 0, 1, 2, 3 in tiles w0 to w3 and again in
+                 e0 to e3, everything else ``ff000000`` repeated (the
+                 pixel seen in the four-state failure), other registers at 0
+pattern 1, 2     as pattern, with every other register random
+                 (``+verilator+rand+reset+2``, seeds 1 and 2)
+===============  ========================================================
+
+``+start=none`` loads nothing, which in the four-state simulator is the
+unknown start. The bench drives its inputs on falling clock edges, because
+Verilator took each record one cycle early when an ``initial`` process
+drove them just after the rising edge.
+
 Where the specification leaves a choice
 ---------------------------------------
 
@@ -273,21 +316,60 @@ reset_apb      pass     0.9
 reset_both     pass     0.8
 =============  =======  ========
 
-In the four-state simulator every run fails when the block starts from
-unknown values, which is that simulator's default. Beat 0 of the first screen
-tile after the reset carries wrong pixels (pixels 2 and 3 read ``ff000000``,
-pixels 0 and 1 a stale value). The resolve pipeline and the output packing
-registers of ``u_back`` are still unknown when that tile starts. Every run
-passes in the same simulator when registers start at 0, and ``reset_both``
-passes from a random two-state start of the block, so the fault shows only
-with unknown values, which a core reset must clear.
-
 We checked that the scoreboard notices small faults by running the testbench
 against deliberate faults in a copy of the model. Rounding halves up, the weight and row offsets truncated instead of
 floored, the weight-full rule left out and negative ``conic_c`` taken as valid
 were each caught by at least two runs. An exp2 table entry off by one was
 caught by the config run only, because a change of one in ``v`` rarely moves
 the 8-bit alpha code.
+
+Four-state start
+~~~~~~~~~~~~~~~~
+
+Every run passes in the four-state simulator on commit ``f431d91``, whose RTL
+is that of the freeze (``make bench4``, twelve runs in 85 seconds on one
+thread each). The workload and chunk runs measure 4.000 cycles per splat
+there too. ``make reset-start`` passes all five runs on the same commit.
+
+On the RTL of ``664609b`` the four-state runs fail. ``workload`` and
+``reset_both`` both stop at beat 0 of the first screen tile::
+
+   ERROR at 1210.605 ns (reset_both, seed 1): tile 0000 (100 splats, configuration 1 of 1..1) beat 0 pixel 0 (x 0, y 0): got ffee7d51, expected ff96787f; beat ff000000ff000000ffee7d51ffee7d51, expected ff947571ff957977ff967b7aff96787f
+
+The unknown value did not start in ``u_back``. In the waveform of
+``reset_both`` the valid terms of ``u_back`` (``read_valid``, ``pixel_valid``,
+``pix_valid``) are known from the reset on, but the drained words arrive with
+unknown green and blue sums. Tracing back
+leads to ``hold_count`` in every tile. That count ran free without a reset
+(``hold_count >= 2 ? 0 : hold_count + 1``). From an unknown start the
+comparison is unknown, so the count stays unknown forever, and so does the
+turn ``hold_next`` that it decodes. The held sums are cleared during the
+reset, but the first splat's update selects among them with an unknown turn
+and makes them unknown. The resolve and packing registers were unknown
+only because they carried those words.
+
+In two states the same count cannot stay lost. Any start value, 3 included,
+is in the cycle 0, 1, 2 after at most one clock, and a 48-cycle reset takes
+every held entry through its clear many times. The reset start bench confirms
+this on the RTL of ``664609b``, in two states, and in four states with only
+``hold_count`` loaded. The four-state failure was therefore pessimism of
+the simulator and never a fault of the reset. Commit ``2149f50`` reset the
+count and the opacity anyway, which the four-state runs need.
+
+==============================================  =================  =================
+Run                                             RTL ``664609b``    RTL ``f431d91``
+==============================================  =================  =================
+``bench4``, ``workload`` and ``reset_both``     fail at beat 0     pass
+``bench4``, all twelve runs                     not run            pass
+``reset-start``, five two-state runs            pass               pass
+Start bench, four states, ``+start=none``       64 wrong beats     pass
+Start bench, four states, ``hold_count`` only   pass               not run
+==============================================  =================  =================
+
+Both checks were seen to fail on a bad input. ``bench4`` fails on the RTL of
+``664609b`` as above. ``reset-start`` fails on a copy of ``rast_pixel_out``
+whose ``pixel_count`` has no reset, in its two random-start runs (44 and 28
+wrong beats), while the three runs with the other registers at 0 pass.
 
 Coverage
 --------

@@ -54,6 +54,7 @@ top route run 11 (6aadcc8), on the RTL of 728bae7.
 | Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift`, route 6 and 11 |
 | Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv`, route 6 and 11 |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
+| Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` on f431d91 |
 | Idle power | 15% of full load | 1.07% (6.47 mW against 604.73 mW) | idle power 2 |
 | Static IR drop, tile | 0.5% (plan share of 3%) | 0.295% VDD, 0.254% VSS | tile sign-off 2 |
 | Static IR drop, top | 2.5% (plan share of 3%) | 1.34% VDD, 1.78% VSS, tiles at 42.31 mW each | top sign-off 2 |
@@ -72,7 +73,7 @@ tool runs each step. `build/` may be a link to a folder outside the checkout.
     make finish gds LEVEL=rast_top          # top on the tile's views
     make equiv LEVEL=rast_top EQUIV_STAGE=6_final
     make scan-shift LEVEL=rast_top SCAN_STAGE=6_final
-    make layout-checks flat-timing idle-power xcheck
+    make layout-checks flat-timing idle-power xcheck bench4 reset-start
     make signoff                            # everything above, sign-off of both levels, hand-off folder
 
 `make signoff` runs outside CI. The test command, which CI runs:
