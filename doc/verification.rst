@@ -327,8 +327,8 @@ Four-state start
 ~~~~~~~~~~~~~~~~
 
 Every run passes in the four-state simulator on commit ``f431d91``, whose RTL
-is that of the freeze (``make bench4``, twelve runs in 85 seconds on one
-thread each). The workload and chunk runs measure 4.000 cycles per splat
+is that of the freeze (``make bench4 THREADS=1``, twelve runs one after
+another in 85 seconds). The workload and chunk runs measure 4.000 cycles per splat
 there too. ``make reset-start`` passes all five runs on the same commit.
 
 On the RTL of ``664609b`` the four-state runs fail. ``workload`` and
