@@ -2,6 +2,7 @@
 """Window figures of the workload run and bit activity of its waveforms."""
 
 import argparse
+import gzip
 import json
 import re
 import sys
@@ -206,11 +207,68 @@ def command_activity(args):
     print(f"{args.output}: {len(bits)} bits over {(end - start) * 1e9:.3f} ns")
 
 
+# Leakage of every cell averaged over its states
+
+POWER_UNITS = {"W": 1.0, "mW": 1e-3, "uW": 1e-6, "nW": 1e-9, "pW": 1e-12, "fW": 1e-15}
+
+
+def liberty_leakage(paths):
+    """Leakage in W of each cell, from its leakage_power group without a when condition."""
+    leakage = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        try:
+            with opener(path, "rt") as stream:
+                text = stream.read()
+        except OSError as error:
+            fail(f"can't read {path}: {error}")
+        unit = re.search(r'leakage_power_unit\s*:\s*"?(\d+)\s*([munpf]?W)"?', text)
+        if not unit:
+            fail(f"{path} gives no leakage_power_unit")
+        scale = int(unit.group(1)) * POWER_UNITS[unit.group(2)]
+        starts = [match for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text)]
+        for index, match in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            for group in re.finditer(r"leakage_power\s*\(\s*\)\s*\{([^}]*)\}", text[match.end():end]):
+                body = group.group(1)
+                if "when" in body or re.search(r"related_pg_pin\s*:\s*\"?VSS", body):
+                    continue
+                value = re.search(r"value\s*:\s*\"?([-\d.eE+]+)", body)
+                if value:
+                    leakage[match.group(1)] = float(value.group(1)) * scale
+    return leakage
+
+
+def average_leakage(figures, leakage):
+    if not figures.get("cells"):
+        fail(f"the {figures['window']} window counts no cells")
+    total = 0.0
+    for cell, count in figures["cells"].items():
+        if cell not in leakage:
+            fail(f"cell {cell} has no leakage without a when condition in the libraries read")
+        total += count * leakage[cell]
+    return total
+
+
 # Verdict on the power of both windows
 
 def standard_cells(figures, part):
-    """Power of the standard cells in mW: the total less the SRAMs and pads."""
-    return 1e3 * (figures[f"total_{part}_w"] - figures[f"macro_{part}_w"] - figures[f"pad_{part}_w"])
+    """Power of the standard cells in mW: the total less the SRAMs and pads.
+
+    Leakage comes from the libraries' average over all states, not from the
+    timer. The timer weighs each state by its pins' duties as if a cell's
+    output were independent of its inputs, which halves the leakage of a
+    buffer whose input toggles and leaves it whole on a quiet one.
+    """
+    values = {name: figures[f"total_{name}_w"] - figures[f"macro_{name}_w"] - figures[f"pad_{name}_w"]
+              for name in ("internal", "switching")}
+    values["leakage"] = figures["cell_leakage_w"]
+    values["total"] = sum(values.values())
+    return 1e3 * values[part]
+
+
+def timer_leakage(figures):
+    return 1e3 * (figures["total_leakage_w"] - figures["macro_leakage_w"] - figures["pad_leakage_w"])
 
 
 def command_verdict(args):
@@ -224,12 +282,26 @@ def command_verdict(args):
         if windows[window].get("window") != window:
             fail(f"{path} holds the {windows[window].get('window')} window, not the {window} window")
 
-    lines = ["Standard-cell power at TT, in mW:", ""]
-    lines.append(f"{'Window':<8}{'Internal':>10}{'Switching':>11}{'Leakage':>10}{'Total':>10}{'SRAMs':>10}")
+    libraries = sorted(set(windows["load"].get("liberty", [])) | set(windows["idle"].get("liberty", [])))
+    if not libraries:
+        fail("the power figures name no cell libraries")
+    leakage = liberty_leakage(libraries)
+    for figures in windows.values():
+        figures["cell_leakage_w"] = average_leakage(figures, leakage)
+
+    lines = ["Standard-cell power at TT, in mW, with leakage averaged over each cell's states:", ""]
+    lines.append(f"{'Window':<8}{'Internal':>10}{'Switching':>11}{'Leakage':>10}{'Total':>10}{'SRAMs':>10}"
+                 f"{'Timer leakage':>15}")
     for window, figures in windows.items():
         values = [standard_cells(figures, part) for part in PARTS]
         lines.append(f"{window:<8}" + "".join(f"{value:>{width}.3f}" for value, width in zip(values, (10, 11, 10, 10)))
-                     + f"{1e3 * figures['macro_total_w']:>10.3f}")
+                     + f"{1e3 * figures['macro_total_w']:>10.3f}{timer_leakage(figures):>15.3f}")
+
+    lines += ["", "Standard-cell power by group, in mW (combinational activity propagated by the timer):"]
+    for window, figures in windows.items():
+        groups = ", ".join(f"{group} {1e3 * figures[f'{group}_total_w']:.3f}"
+                           for group in ("sequential", "combinational", "clock"))
+        lines.append(f"  {window}: {groups}")
 
     problems = []
     lines += ["", "Annotated from the waveform:"]

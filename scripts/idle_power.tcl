@@ -29,9 +29,11 @@ proc parasitics_file {variable} {
 }
 
 # Libraries at the typical corner
+set liberty_files {}
 foreach flavour {L R SL} {
   foreach lib [cell_libs $flavour TT] {
     read_liberty $lib
+    lappend liberty_files [file normalize $lib]
   }
 }
 read_liberty $sram_lib
@@ -167,6 +169,25 @@ set groups [json::json2dict $text]
 report_power > $out_dir/${window}_power.rpt
 report_activity_annotation >> $out_dir/${window}_power.rpt
 
+# Cells by library cell, for the leakage average. Cells without a library
+# cell (tap cells) have no power in the timer either.
+set cells {}
+set blind {}
+foreach inst [sta::network_leaf_instances] {
+  if {[dict exists $macros [get_full_name $inst]]} {
+    continue
+  }
+  set cell [get_property $inst ref_name]
+  if {[$inst liberty_cell] eq "NULL"} {
+    dict incr blind $cell
+  } else {
+    dict incr cells $cell
+  }
+}
+dict for {cell count} $blind {
+  lappend notes "$cell has no library cell, so its $count instances have no power"
+}
+
 set fields [list "\"window\": \"$window\"" "\"duration_s\": $duration"]
 foreach group [dict keys $groups] {
   foreach part {internal switching leakage total} {
@@ -177,6 +198,8 @@ foreach kind {register gate port} {
   lappend fields "\"${kind}s_annotated\": [dict get $found $kind]" "\"${kind}s\": [dict get $total $kind]"
 }
 lappend fields "\"registers_unnamed\": [dict size $unnamed]"
+lappend fields "\"liberty\": \[[join [lmap lib $liberty_files {format {"%s"} $lib}] {, }]\]"
+lappend fields "\"cells\": \{[join [lmap {cell count} $cells {format {"%s": %d} $cell $count}] {, }]\}"
 lappend fields "\"notes\": \[[join [lmap note $notes {format {"%s"} $note}] {, }]\]"
 set stream [open $out_dir/${window}_power.json w]
 puts $stream "\{\n  [join $fields ",\n  "]\n\}"
