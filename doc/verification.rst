@@ -478,3 +478,35 @@ k-induction proof (SymbiYosys with Yices) shows equal ``pix_valid`` and
 trace shows ``pix_data`` differing while ``pix_valid`` is low. A write
 fault in one packing slot makes the same proof fail. The miter is not kept
 in the repository.
+
+Idle power
+----------
+
+The idle-power requirement of the specification (Idle power) is checked on
+the final netlists of both levels with ``make idle-power``. The workload run
+with seed 1 at 0.69 ns gives two windows: the load window, from the first
+to the last pixel beat of the sustained traffic (3,095.685 to
+12,708.765 ns), and the idle window that follows it, with no screen tile
+queued and the APB quiet (13,297.335 to 14,677.335 ns). Each window is
+simulated on the RTL and dumped to a waveform of its own. Every register
+output, clock gate pin and input port of the flat netlist (the top with
+all eight tiles) takes the activity of its RTL bit, and the timer
+propagates the rest. Both windows are priced at TT with the TT parasitics
+of the top and of each tile. Leakage is each cell's library value averaged
+over its states, the same in both windows, because the timer's
+state-weighted leakage loses up to half of it on toggling nets. The SRAMs
+are reported but not counted.
+
+=============  ==============  =================
+Window         Standard cells  Run
+=============  ==============  =================
+Load           605.18 mW       idle power run 3
+Idle           6.49 mW         idle power run 3
+=============  ==============  =================
+
+Idle power is 1.07% of full load, against the limit of 15%. The load figure
+is higher than the 384.46 mW of standard cells in top sign-off run 2 on
+the same window, which simulates the final netlists and annotates every
+pin. Its combinational logic reads 2.1 to 2.4 times as much, because the
+timer treats the inputs of each gate as independent. Against sign-off's
+figure the idle share is 1.69%.

@@ -55,7 +55,7 @@ top route run 11 (6aadcc8), on the RTL of 728bae7.
 | Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv`, route 6 and 11 |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` on f431d91 |
-| Idle power | 15% of full load | 1.07% (6.47 mW against 604.73 mW) | idle power 2 |
+| Idle power | 15% of full load | 1.07% (6.49 mW against 605.18 mW at TT) | idle power 3 |
 | Static IR drop, tile | 0.5% (plan share of 3%) | 0.295% VDD, 0.254% VSS | tile sign-off 2 |
 | Static IR drop, top | 2.5% (plan share of 3%) | 1.34% VDD, 1.78% VSS, tiles at 42.31 mW each | top sign-off 2 |
 | Cells, all levels | about 340,000 | about 656,000 placed | layout checks; `runs/synthesis_size_1.rst` |
