@@ -214,4 +214,5 @@ include flow/layout_checks.mk
 include flow/timing_checks.mk
 include flow/power_checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include flow/ci.mk

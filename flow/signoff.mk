@@ -10,14 +10,16 @@ SIGNOFF_FLAGS ?= --release --record
 TILE_FLOW_THREADS ?= 8
 TOP_FLOW_THREADS ?= 4
 CHECK_THREADS ?= 3
-HANDOFF := build/handoff
 
 .PHONY: signoff signoff-levels tile-layout top-layout signoff-tile signoff-top own-checks bumps
 
+# The hand-off set (flow/handoff.mk) follows, since its checks read the
+# top's sign-off figures
 signoff:
 	$(MAKE) -j3 signoff-levels
+	$(MAKE) handoff
 
-signoff-levels: signoff-tile signoff-top own-checks handoff
+signoff-levels: signoff-tile signoff-top own-checks
 
 tile-layout:
 	$(MAKE) finish gds views LEVEL=rast_tile BUILD=build/rast_tile THREADS=$(TILE_FLOW_THREADS)
@@ -52,14 +54,3 @@ own-checks: top-layout
 bumps:
 	python3 scripts/bump_sources.py build/rast_top/6_final.def signoff/rast_top.bumps.toml
 
-# Hand-off views of both levels in one folder
-handoff: signoff-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rast_tile $(HANDOFF)/rast_top
-	cp build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_ss.lib \
-	  build/rast_tile/views/rast_tile_tt.lib build/rast_tile/views/rast_tile_ff.lib \
-	  build/rast_tile/6_final.gds build/rast_tile/6_final.v $(HANDOFF)/rast_tile/
-	cp build/rast_top/6_final.gds build/rast_top/6_final.v build/rast_top/6_final_ss.spef \
-	  build/rast_top/6_final_tt.spef build/rast_top/6_final_ff.spef \
-	  constraints/rast_top.func.sdc constraints/rast_top.shift.sdc $(HANDOFF)/rast_top/
-	ls -l $(HANDOFF)/*
