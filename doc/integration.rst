@@ -123,29 +123,97 @@ estimates.
 Hand-off views
 --------------
 
-``make handoff`` builds the set into ``build/handoff`` from the final
-layouts, and ``make signoff`` does so after signing off both levels. The
-manifest lists every file with its checksum.
+``make handoff`` gathers the set in ``build/handoff`` from the finished
+layouts of one build, and ``make signoff`` ends with it. It never starts
+the flow. The layouts are taken as they stand, and a missing one stops it.
+``manifest.json`` lists every file with its size, sha256, level and the
+stage that made it, the commit of the checkout and whether it was clean,
+and the result of each check below.
 
-=========================  ============================  =====================================
-View                       ``rast_tile``                 ``rast_top``
-=========================  ============================  =====================================
-LEF                        abstract                      macro abstract for the SoC
-GDS                        final layout                  final layout with the eight tiles
-                                                         merged
-Netlist                    final                         final, with the tile's netlist
-SPEF                       SS, TT, FF                    SS, TT, FF
-Liberty                    SS, TT, FF                    SS, TT, FF, as a macro
-Constraints                                              functional and shift mode, written
-                                                         out for each corner
-Manifest                   checksums of every file
-=========================  ============================  =====================================
+==============================================  =============================================  ======================
+File                                            Contents                                       Made by
+==============================================  =============================================  ======================
+``rast_tile/rast_tile.lef``                     tile abstract                                  views rule
+``rast_tile/rast_tile_{ss,tt,ff}.lib``          tile timing model, one corner a session        views rule
+``rast_tile/rast_tile.gds``                     tile layout with the cells' GDS                gds rule
+``rast_tile/rast_tile.v``                       tile netlist                                   finish stage
+``rast_tile/rast_tile_{ss,tt,ff}.spef``         tile parasitics                                hand-off extraction
+``rast_top/rast_top.gds``                       top layout with the eight tile layouts         gds rule
+``rast_top/rast_top.v``                         whole block, the tile's module then the top's  hand-off
+``rast_top/rast_top_only.v``                    top netlist with the tiles as macros           finish stage
+``rast_top/rast_top_{ss,tt,ff}.spef``           top parasitics, tiles as macros                hand-off extraction
+``rast_top/rast_top.{func,shift}.{ss,ff}.sdc``  constraints of each mode and corner            hand-off
+``rast_top/rast_top.lef``                       top abstract, for the SoC's floorplan          views rule
+``rast_top/rast_top_{ss,tt,ff}.lib``            top timing model                               views rule
+``rast_top/fakeram_256x128.lib``                SRAM timing, typical only                      copy of the platform's
+==============================================  =============================================  ======================
 
-The written-out constraints carry the port budgets' reference as numbers, so
-that they read in any timer without the sign-off command's SDC procedures,
-which the project's own constraint files source. The SRAMs are the kit's
-``fakeram_256x128`` abstracts, which have no layout, so the top's GDS holds
-their cells empty and the SoC must bind the real macro in their place.
+The SRAM has a typical view only. Every figure on a path through it is an
+estimate, at any corner.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files are extracted again from each level's final DEF by
+OpenROAD, with the platform's extraction rules and via resistances, which
+is how sign-off extracts them. The router's own extraction reads up to
+14 ps off sign-off at the top's ports (hand-off run 1), so its files stay in
+the build. The kit has one set of extraction rules, so the three corners'
+files are the same.
+
+Constraints
+~~~~~~~~~~~
+
+Our committed SDC takes every port budget from the mean clock arrival at
+the block's registers, through a helper of our sign-off tool that the SoC
+does not have. The hand-off files are written by ``write_sdc`` from the
+routed top, one mode and corner a session, after that corner's parasitics
+are read. Each budget then names the register whose clock arrives nearest
+the mean (``-reference_pin``). At SS in the functional mode, for example,
+the ``core_clk`` ports count from ``u_back.u_resolve.word[101]$_DFF_P_/CLK``
+and the APB ports from ``u_regs.u_apb.access_address[11]$_DFFE_PP_/CLK``.
+The register can change between corners, so a file must be read with the
+parasitics of its own corner.
+
+The files are for timing the block from its netlist, with
+``rast_top_only.v``, the tile's Liberty and the SPEF of the same corner.
+In shift mode ``scan_en`` is held at 1 on the scan flops' SE pins and the
+tiles' ``scan_en`` pins instead of at the port, and no path from the port
+is timed. The kit's clock gate passes no rising edge in OpenSTA when its
+SE pin is held at 1, which would leave most registers unclocked in shift.
+
+A design that places ``rast_top`` as a macro times it by ``rast_top_*.lib``
+instead. Its budgets then count from the ``core_clk`` and ``apb_clk`` pins,
+and the insertion delay of the block's tree is inside the model's arcs.
+
+Checks
+~~~~~~
+
+=============  =============================================================  =====================
+Check          Pass when                                                      Report
+=============  =============================================================  =====================
+Top GDS        the ``rast_tile`` cell has shapes and is placed under the top  ``gds.rpt``
+Whole netlist  ``rast_top.v`` links as ``rast_top`` in OpenSTA, with eight    ``netlist.rpt``
+               tile instances that have the tile's netlist behind them
+Constraints    in each mode at SS and FF, every port's worst setup and hold   ``constraints_*.rpt``
+               slack in a plain OpenSTA session on the set alone is within
+               1 ps of sign-off's
+Top model      at SS and FF, each port group's worst setup and hold slack     ``macro_*.rpt``
+               on the model is at most 5 ps better and 15 ps worse than on
+               the routed top
+=============  =============================================================  =====================
+
+Sign-off reports one slack for every endpoint, with the start of its worst
+path. A port's slack is the worst of those that end at it (outputs) or
+start at it (inputs), and the constraint check compares exactly that
+figure. Sign-off's run must be of the same top GDS, or the check fails.
+
+The model check times both sides under the same port budgets, counted
+from the clock pins. A model that reads better than the layout could hide a
+miss in the SoC, so its optimism has the tighter bound. The model merges
+the earliest data path of an input with the latest clock of its
+registers, so hold at the inputs reads up to about 10 ps worse on the
+model than on the layout. The TT model is built but not checked.
 
 Measured figures
 ----------------

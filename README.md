@@ -74,7 +74,8 @@ tool runs each step. `build/` may be a link to a folder outside the checkout.
     make equiv LEVEL=rast_top EQUIV_STAGE=6_final
     make scan-shift LEVEL=rast_top SCAN_STAGE=6_final
     make layout-checks flat-timing idle-power xcheck bench4 reset-start
-    make signoff                            # everything above, sign-off of both levels, hand-off folder
+    make handoff                            # hand-off set in build/handoff, from the finished layouts
+    make signoff                            # everything above, sign-off of both levels, hand-off set
 
 `make signoff` runs outside CI. The test command, which CI runs:
 
