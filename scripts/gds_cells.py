@@ -43,7 +43,7 @@ def main():
             faults += 1
 
     verdict = "FAIL" if faults else "PASS"
-    print(f"{verdict} {args.name}: {len(args.cells)} cells with layout, {faults} faults")
+    print(f"{verdict} {args.name}: {len(args.cells) + len(args.empty)} cells checked, {faults} faults")
     return 1 if faults else 0
 
 
