@@ -29,6 +29,11 @@ item stays open in `signoff/pending`: the flow's own two-corner report of
 the top reads -16.3 ps on eight scan_out ports, where sign-off reads
 +25.0 ps (`rast_top_flow_setup`, `runs/rast_top_route_9.rst`).
 
+`make handoff` gathers the hand-off set of both levels in `build/handoff`
+(integration notes, Hand-off views). A plain timing session on that set
+alone reads every port slack of the top within 0.001 ps of top sign-off
+run 2, in both modes at SS and FF (hand-off run 1).
+
 Figures come from the runs named in the table: tile route run 6 (29a7846),
 top route run 11 (6aadcc8), on the RTL of 728bae7.
 
