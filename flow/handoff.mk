@@ -88,7 +88,7 @@ $(HANDOFF)/rast_top/rast_top.v: $(HANDOFF_TILE)/6_final.v $(HANDOFF_TOP)/6_final
 	cat $^ > $@
 
 # Parasitics of each level, extracted again from its final DEF as sign-off
-# extracts them. The router's own extraction read up to 9 ps off sign-off
+# extracts them. The router's own extraction read up to 14 ps off sign-off
 # at the top's ports (hand-off run 1). One set of extraction rules serves
 # every corner, so the corners' files are copies of one.
 define handoff_spef
