@@ -21,7 +21,6 @@ TILE_LAYOUT := $(addprefix $(HANDOFF_TILE)/,6_final.def 6_final.gds 6_final.v vi
 TOP_LAYOUT := $(addprefix $(HANDOFF_TOP)/,6_final.odb 6_final.def 6_final.gds 6_final.v \
   $(foreach corner,ss tt ff,6_final_$(corner).spef))
 HANDOFF_KEEP := $(addprefix -o ,$(TILE_LAYOUT) $(TOP_LAYOUT))
-.PRECIOUS: $(TILE_LAYOUT) $(TOP_LAYOUT)
 
 .PHONY: handoff handoff-set
 
