@@ -4,9 +4,10 @@
 
 # The top's layout needs only the tile's views, so it is built while the
 # tile's sign-off runs, and the own checks run beside the top's sign-off.
-# Both levels are judged with the release bars, so that an open item fails.
+# Both levels are judged with the release bars, so that an open item fails
+# and the main figures must lie within 2% of runs/signoff.csv.
 SIGNOFF_CORES ?= 12
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 TILE_FLOW_THREADS ?= 8
 TOP_FLOW_THREADS ?= 4
 CHECK_THREADS ?= 3
