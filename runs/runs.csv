@@ -33,3 +33,6 @@ flat_timing_2,2026-12-25,rast_top,finish,15.0,0.0,4.6,,,,,83bfd27,check,tile rou
 idle_power_2,2026-12-25,rast_top,finish,,,,,,,,6aadcc8,check,tile route 6 and top route 11; idle 6.474 mW against 604.732 mW at TT (1.07%)
 signoff_rast_tile_2,2026-12-25,rast_tile,signoff,22.6,0.0,4.7,,0,11197.9,70228,09a44ad,signoff,"SIGNOFF PASS on tile route 6; IR drop 0.295% VDD and 0.254% VSS; sign-off counts cells without the 1,789 tap cells that the flow counts"
 signoff_rast_top_2,2026-12-25,rast_top,signoff,19.3,0.0,6.1,,0,12907.6,94313,3be544a,signoff,"SIGNOFF PASS on top route 11 and tile route 6; IR drop 1.34% VDD and 1.78% VSS; sign-off counts cells without the 6,136 tap cells that the flow counts"
+idle_power_3,2026-12-25,rast_top,finish,,,,,,,,8614d4f,check,tile route 6 and top route 11; leakage from each cell's library average in both windows; idle 6.49 mW against 605.18 mW at TT (1.07%)
+rast_tile_route_7,2026-12-25,rast_tile,finish,13.1,0.0,5.0,0,0,11255.0,72129,cc05782,flow,scan_out budget 490 ps in the tile's flow; chain ends 47 to 90 ps faster; final timing one session a corner
+rast_top_route_12,2026-12-25,rast_top,finish,15.1,0.0,6.6,5,0,13087.9,101773,e730065,flow,on tile route 7; scan_out[15] +89.8 ps in the flow (-11.2 on route 11); overflow limit 6 edges; 0 router violations
