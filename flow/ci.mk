@@ -7,7 +7,7 @@
 # `make -j2 ci` runs them side by side.
 
 # Thread counts of the recorded runs, so that CI repeats them exactly
-CI_TILE_THREADS ?= 12
+CI_TILE_THREADS ?= 8
 CI_TOP_THREADS ?= 10
 CI_SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
