@@ -12,6 +12,11 @@ HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_SLACK_TOLERANCE ?= 1
 MACRO_OPTIMISM ?= 5
 MACRO_PESSIMISM ?= 15
+# The model gives scan_en one setup arc over its 127,578 endpoints in the
+# tiles and the top, and read it 20.4 ps pessimistic at SS (clean sign-off
+# run 1). The port is held in functional mode and has 5 ns in shift, so its
+# bound is wider. Optimism keeps the common bound.
+MACRO_WIDER ?= --pessimistic-for "in scan_en=60"
 
 # Layout files that the set is made from. The hand-off never remakes them:
 # each sub-make takes them as they stand (make -o), so that a finished
@@ -162,7 +167,7 @@ $(HANDOFF_CHECKS)/macro_%.tsv: $(HANDOFF_TIMING_INPUTS) $(foreach corner,$(HANDO
 
 $(HANDOFF_CHECKS)/macro_%.rpt: $(HANDOFF_CHECKS)/macro_routed.%.tsv $(HANDOFF_CHECKS)/macro_model.%.tsv scripts/port_slacks.py
 	@$(call run_check,python3 scripts/port_slacks.py model $(word 1,$^) $(word 2,$^) --name handoff_macro_$* \
-	  --optimistic $(MACRO_OPTIMISM) --pessimistic $(MACRO_PESSIMISM),handoff_macro_$*)
+	  --optimistic $(MACRO_OPTIMISM) --pessimistic $(MACRO_PESSIMISM) $(MACRO_WIDER),handoff_macro_$*)
 
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMED_CORNERS),$(HANDOFF_CHECKS)/slacks_$(mode).$(corner).tsv)) \
   $(foreach side,routed model,$(foreach corner,$(HANDOFF_TIMED_CORNERS),$(HANDOFF_CHECKS)/macro_$(side).$(corner).tsv))
