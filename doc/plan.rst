@@ -84,24 +84,26 @@ Size
 
 The requirements estimated about 38,000 cells for a tile and 35,000 for the
 top's own logic, about 340,000 placed cells in all. The frozen RTL (728bae7,
-``LANES = 8``) comes to 656,137 placed cells, 1.93 times that. Nothing was
-padded or cut to move the count.
+``LANES = 8``) comes to 658,357 placed cells in clean sign-off run 1, 1.94
+times that. Nothing was padded or cut to move the count.
 
 =====================  ==========  ==========  ==========  ==========  ====================
 Level                  Estimate    Synthesis   Placement   Final       Run
 =====================  ==========  ==========  ==========  ==========  ====================
-``rast_tile``, one     38,000      63,522      66,279      70,228      tile route 5 and 6
-``rast_top``, own      35,000      66,861      76,363      94,313      top route 9 and 11
-Eight tiles and top    340,000     575,037     606,595     656,137
+``rast_tile``, one     38,000      63,522      66,279      70,340      clean sign-off 1
+``rast_top``, own      35,000      66,493      76,988      95,637      clean sign-off 1
+Eight tiles and top    340,000     574,669     607,220     658,357
 =====================  ==========  ==========  ==========  ==========  ====================
 
 Counts are standard cells without tap cells and without the 18 macros.
-Synthesis figures are the synthesis cell counts. Placement and final figures
-are the stage reports' ``cells`` lines less the tap cells (1,789 in a tile,
-6,136 in the top), so the tile's reports read 68,068 and 72,017 and the
-top's 82,499 and 100,449. The final figures equal the placed cells of tile
-sign-off run 2 and top sign-off run 2. Tile route run 6 reused the synthesis
-and placement of run 5, and top route run 11 the synthesis of run 9.
+Synthesis figures are the synthesis cell counts, which for the top read
+66,511 with the macros. Placement and final figures are the stage reports'
+``cells`` lines less the tap cells (1,789 in a tile, 6,136 in the top), so
+the tile's reports read 68,068 and 72,129 and the top's 83,124 and 101,773.
+The final figures equal the placed cells in the sign-off reports of both
+levels. Clean sign-off run 1 built both levels from synthesis to sign-off
+on a clean checkout of 07ce66f, and its final layouts have the cell counts
+of tile route run 7 and top route run 12.
 
 By unit
 ~~~~~~~
@@ -112,46 +114,49 @@ synthesis keeps whole. The other cells have no path. We gave each of them to
 the unit whose registers it feeds, traced backwards from every register's
 inputs through the netlist, and a cell that feeds only ports or macros to
 the unit that drives it. Cells that the layout adds (clock, hold, repair and
-port buffers, lockup latches) are given out the same way. Totals are exact;
-the split between units is exact for registers and close for the rest.
+port buffers, lockup latches) are given out the same way. Totals are exact.
+The split between units is exact for registers and close for the rest.
 
 ================================================  ==========  ==========  ==========  ==========
 Tile unit                                         Synthesis   Flops       Final       Added by
                                                                                       layout
 ================================================  ==========  ==========  ==========  ==========
-Pixel lane (``g_lane[N].u_lane``), each           6,854       1,525       7,137 to    315 to 673
-                                                  (lane 7:                7,497
+Pixel lane (``g_lane[N].u_lane``), each           6,854       1,525       7,126 to    303 to 681
+                                                  (lane 7:                7,507
                                                   6,868)
-All eight lanes                                   54,846      12,200      58,279      3,668
-Tile's own logic (term register, fill and blend   8,666       2,292       11,945      3,441
+All eight lanes                                   54,846      12,200      58,332      3,705
+Tile's own logic (term register, fill and blend   8,666       2,292       12,004      3,493
 buffers, drain register and slot)
 Not traced to a unit                              10          0           4           0
-Tile                                              63,522      14,492      70,228      7,109
+Tile                                              63,522      14,492      70,340      7,198
 ================================================  ==========  ==========  ==========  ==========
 
 ================================================  ==========  ==========  ==========  ==========
 Top unit                                          Synthesis   Flops       Final       Added by
                                                                                       layout
 ================================================  ==========  ==========  ==========  ==========
-``rast_front``, splat input                       1,288       375         4,304       3,049
-``rast_front``, list buffer, without SRAMs        1,559       512         4,148       2,593
-``rast_front``, feeders, weight lookup and term   35,896      5,994       47,607      11,259
+``rast_front``, splat input                       1,316       375         3,899       2,635
+``rast_front``, list buffer, without SRAMs        1,561       512         4,338       2,783
+``rast_front``, feeders, weight lookup and term   35,904      5,994       48,387      11,586
 decode
-``rast_front``, other                             108         20          192         85
-``rast_back``, resolve                            20,509      2,419       24,159      3,738
-``rast_back``, pixel output                       2,760       782         3,951       1,193
-``rast_back``, drain receiver and other           881         398         2,580       1,723
-``rast_regs``                                     2,134       532         2,877       770
-``rast_reset``                                    33          18          117         83
-Top level (term entry registers and tile clock     1,626       592         3,949       2,724
+``rast_front``, other                             123         20          194         64
+``rast_back``, resolve                            20,032      2,419       24,970      5,073
+``rast_back``, pixel output                       2,809       782         3,817       1,009
+``rast_back``, drain receiver and other           896         398         2,941       2,074
+``rast_regs``                                     2,128       532         2,363       575
+``rast_reset``                                    33          18          118         87
+Top level (term entry registers and tile clock     1,624       592         4,156       2,937
 enables)
-Not traced to a unit                              67          0           429         130
-``rast_top`` own logic                            66,861      11,642      94,313      27,347
+Not traced to a unit                              67          0           454         155
+``rast_top`` own logic                            66,493      11,642      95,637      28,978
 ================================================  ==========  ==========  ==========  ==========
 
-Synthesis counts are from the synthesized netlists of tile route run 5 and
-top route run 9; final counts from the final netlists of tile route run 6
-and top route run 11.
+Both tables come from the synthesized and final netlists of clean sign-off
+run 1, counted by ``scripts/count_units.py`` (``python3
+scripts/count_units.py NETLIST LEVEL``). The script prints each RTL unit and
+then the rows above. A row of the top may join two units, as the row
+``rast_front``, other, joins the front's own cells and its feeder clock
+gate.
 
 Why the design is larger
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,37 +165,45 @@ The lanes hold most of a tile. Their two sum sets alone are 10,240 flops
 (32 pixels, two sets, 160 bits), and their multipliers are built from 4-bit
 slices over two stages so that they meet 690 ps, which costs flops that a
 slower clock would not need. In the top, the feeders' exact term arithmetic
-is 54% of the synthesized cells and the pipelined dividers of resolve 31%.
+is 54% of the synthesized cells and the pipelined dividers of resolve 30%
+(clean sign-off run 1).
 
-``LANES`` may be 2, 4 or 8. Fewer lanes shrink only the lanes, so
-``LANES = 2`` would still give roughly 400,000 cells, and it takes 16
-cycles per splat. One splat every four cycles holds only at ``LANES = 8``,
-so we keep 8. Both levels stay under the size check of sign-off.
+``LANES`` may be 2, 4 or 8. Fewer lanes shrink only the lanes, but
+``LANES = 2`` would still give roughly 400,000 cells and take 16 cycles
+per splat. The 400,000 is the estimate in the run record "Cell counts at
+synthesis and the lane count", section "Lane count", and no ``LANES = 2``
+build has been counted. One splat every four cycles holds only at
+``LANES = 8``, so we keep 8. Both levels stay under the size check of
+sign-off. In clean sign-off run 1 it counted 63,496 cells in a tile against
+at most 114,000, and 66,065 in the top against at most 105,000, buffers and
+ties aside.
 
 Part of the count comes from flow settings rather than function:
 
 * Polarity inverters. Every ASAP7 flop that synthesis may use, the scan
   flops included (``SDFHx1`` has only ``QN``), has an inverted output only,
-  and synthesis keeps each register's polarity. The synthesized tile holds
-  12,505 inverters, which bounds this cost from above. The earlier figure of
-  11,764 (the reworked tile at 10e94ca) is close to that total and well
-  above the count at the flops. Traced in the netlist, 4,970 inverters sit
-  directly on a flop's ``QN`` (4,661) or drive its ``D`` (1,552), some both.
-  That is 7.8% of the tile, about 40,000 cells over eight tiles. The final
-  tile holds 13,760 inverters, 4,988 of them at a flop. The top's
-  synthesized logic holds 12,795 inverters, 6,639 of them at a flop.
+  and synthesis keeps each register's polarity. The synthesized tile of
+  clean sign-off run 1 holds 12,505 inverters, which bounds this cost from
+  above. The earlier figure of 11,764 (the reworked tile at 10e94ca) is
+  close to that total and well above the count at the flops. Traced in the
+  netlist, 4,970 inverters sit directly on a flop's ``QN`` (4,661) or drive
+  its ``D`` (1,552), some both. That is 7.8% of the tile, about 40,000
+  cells over eight tiles. The final
+  tile holds 13,775 inverters, 4,984 of them at a flop. The top's
+  synthesized logic holds 12,776 inverters, 6,631 of them at a flop.
 * Lanes kept whole. Keeping each lane as one module, so that placement can
   find its cells, cost about 9% more cells on the tile than a flat
   synthesis, in a trial noted in the synthesis notes of the tools folder.
   That trial was not repeated on the frozen RTL and no flat netlist of it
-  exists, so this figure is not a netlist count. At 9% it stands for about
-  5,200 cells a tile and 42,000 over eight tiles.
-* Layout buffers. The layout adds 7,109 cells to a tile (3,093 repair
-  buffers, 2,568 hold buffers, 880 port buffers, 567 clock buffers and one
-  slew buffer) and 27,347 to the top (14,648 slew and load buffers, 7,171
-  repair buffers, 731 wire-length buffers, 3,685 hold buffers, 666 clock
+  exists, so this figure is not a netlist count. At 9% of the synthesized
+  tile of clean sign-off run 1 it stands for about 5,200 cells a tile and
+  42,000 over eight tiles.
+* Layout buffers. The layout adds 7,198 cells to a tile (3,135 repair
+  buffers, 2,614 hold buffers, 880 port buffers, 567 clock buffers and two
+  slew buffers) and 28,978 to the top (16,885 slew and load buffers, 7,875
+  repair buffers, 769 wire-length buffers, 2,296 hold buffers, 707 clock
   buffers, 382 port buffers and 64 lockup latches), counted by instance
-  name in the final netlists of tile route run 6 and top route run 11.
+  name in the final netlists of clean sign-off run 1.
 
 Floorplan
 ---------
@@ -200,11 +213,12 @@ Tile
 
 The tile is a 2:1 rectangle at 68% utilization with its wide edges facing
 north and south. Its floorplan counts every flop as its scan twin, which
-gives 10,487.2 um2 of cells (tile route run 5) and a core of 15,422 um2 at
-68%. With a 1.08 um margin and a core of height h and width 2h + 2.16 um,
+gives 10,487.2 um2 of cells (clean sign-off run 1) and a core of 15,422 um2
+at 68%. With a 1.08 um margin and a core of height h and width 2h + 2.16 um,
 h = 87.27 um, which rounds to 324 rows of 0.27 um (87.48 um). The die is
 then 89.640 um tall and 179.280 um wide, with a core of 177.12 x 87.48 um
-(15,494.5 um2). Placement put 10,761 um2 of cells in it, 69.5%.
+(15,494.5 um2). Placement put 10,761 um2 of cells in it, 69.5%, in the same
+run.
 
 Signal pins sit on M5, four tracks (0.192 um) apart, all on the south and
 north edges:
@@ -282,22 +296,27 @@ was built, at SS and FF:
 ======================================  ======  ==================================  ==================  =====================
 Budget                                  Value   Why                                 As built            Run
 ======================================  ======  ==================================  ==================  =====================
-Insertion delay, port to any register   650 ps  requirement                         459.7 and 315.7 ps  flat timing run 2
+Insertion delay, port to any register   650 ps  requirement                         469.6 and 316.6 ps  clean sign-off 1
 Top's tree to a tile's clock pin        300 ps  leaves 350 ps inside the tile       see below
-Tile's own tree                         250 ps  one gate and four buffer levels     196.4 to 215.3 and  tile route run 6
-                                                                                    123.6 to 142.9 ps
-Skew over the top and all tiles         120 ps  requirement                         69.6 and 53.8 ps    flat timing run 2
-Skew between neighbouring tiles         30 ps   term and drain hops cross them      10.2 and 11.1 ps    flat timing run 2
-Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  11.3 and 13.2 ps    flat timing run 2
+Tile's own tree                         250 ps  one gate and four buffer levels     197.4 to 215.4 and  clean sign-off 1
+                                                                                    123.3 to 143.2 ps
+Skew over the top and all tiles         120 ps  requirement                         70.2 and 55.8 ps    clean sign-off 1
+Skew between neighbouring tiles         30 ps   term and drain hops cross them      13.0 and 10.1 ps    clean sign-off 1
+Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  16.4 and 12.8 ps    clean sign-off 1
 ======================================  ======  ==================================  ==================  =====================
+
+The tile's tree is taken from the tile's final clock report. The other
+rows come from the flat timing check of clean sign-off run 1, which times
+the top with all eight tiles in one session.
 
 The top's tree feeds each tile's clock pin early by the tile's own insertion
 delay, which it reads from the tile's timing view, so that the registers of
-both levels arrive together. Its clock pins of tiles and SRAMs arrive
-between 238.6 and 427.6 ps at SS (top route run 11), and since the tile's
-own tree is at most 215.3 ps, the 650 ps limit leaves the top up to 435 ps
-to a tile pin. The latest register of the whole block arrives 190 ps before
-the limit at SS, and the skew over the block uses 58% of its budget.
+both levels arrive together. In clean sign-off run 1 the tiles' clock pins
+arrive between 233.7 and 251.4 ps at SS and the SRAMs' between 417.7 and
+438.8 ps. Since the tile's own tree is at most 215.4 ps, the 650 ps limit
+leaves the top up to 435 ps to a tile pin. The latest register of the whole
+block arrives 180 ps before the limit at SS, and the skew over the block
+uses 58.5% of its budget.
 
 A term or drain hop runs from a flop in one tile, about 40 um to its edge,
 across a channel of 5.40 um, and 40 um to a flop in the next tile. Each
@@ -314,7 +333,8 @@ Power grid and IR drop
 The static drop limit of 3% per rail is shared out because the drops of
 the levels add: 0.5% inside a tile and 2.5% on the top's grid. Sign-off
 states the drop as a share of the 0.70 V nominal supply at the TT corner,
-where the power is taken (tile sign-off run 2 reads 2.06 mV as 0.295%), so
+where the power is taken (clean sign-off run 1 reads 2.14 mV in the tile as
+0.305%), so
 the shares are 3.5 mV and 17.5 mV of the 21 mV. The tile is fed over its M6
 straps, which are its supply pins, so its own drop stays small. The top
 carries the whole block's current from the SoC's bumps down through M9, M8
@@ -333,13 +353,14 @@ M8, M9                                                           2.0 um pairs ev
                                                                  M9 is the supply pin
 ==========  ===================================================  ===================================================
 
-The tile's M5 pitch was halved from 5.4 um after its sign-off run 1 read
+The tile's M5 pitch was halved from 5.4 um after tile sign-off run 1 read
 0.588% on VSS, where a rail carried a cell cluster's current up to 2.7 um to
 its via stack. The top's grid had 1.6 um M8 and M9 pairs and M7 pairs every
 10.8 um until a trial on top route run 8 with each tile's own power read
 3.41% on VDD and 3.98% on VSS. M8 and M9 carry no signals, so their pairs
-are at the deck's widest strap and closest spacing. Signals use 2.75% of
-M7's tracks (top route run 11), so its pairs could double.
+are at the deck's widest strap and closest spacing. Signals use 2.79% of
+M7's tracks in the final global routing of clean sign-off run 1, so its
+pairs could double.
 
 The top's sign-off feeds each rail at points standing for the SoC's bumps,
 not over every strap. We assume one VDD and one VSS bump every 50 um in each
@@ -352,14 +373,14 @@ regenerated from its layout.
 ============  ==============  ==============  ======  ==================
 Level         VDD             VSS             Limit   Run
 ============  ==============  ==============  ======  ==================
-Tile          0.295%          0.254%          0.5%    tile sign-off 2
-Top           1.34%           1.78%           2.5%    top sign-off 2
-Sum           1.64%           2.03%           3%
+Tile          0.305%          0.275%          0.5%    clean sign-off 1
+Top           1.16%           1.78%           2.5%    clean sign-off 1
+Sum           1.47%           2.06%           3%
 ============  ==============  ==============  ======  ==================
 
 The top's figures are estimates, because the SRAMs' power comes from their
 typical-only abstract. They were taken with each tile drawing its own
-sign-off power (42.31 mW) and 418.49 mW for the block in all, which over
+sign-off power (42.29 mW) and 418.5 mW for the block in all, which over
 the die is 2.2 W/mm2. The sum adds each level's worst point, although the
 two worst points do not coincide.
 
@@ -372,5 +393,5 @@ each of which continues through a lockup latch into one tile chain, so a
 chain is 1,991 to 1,993 flops long. The 94 ``apb_clk`` flops form chain 64
 on their own. The latch sits where a chain leaves the top for a tile and is
 open while ``core_clk`` is low, so that skew between the top's tree and a
-tile's cannot make a hold race in shift. The scan shift check traced these
-chains in the final netlists of tile route run 6 and top route run 11.
+tile's cannot make a hold race in shift. The scan shift check of clean
+sign-off run 1 traced these chains in that run's final netlists.
