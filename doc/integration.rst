@@ -5,7 +5,7 @@ These notes are for the team that places ``rast_top`` in the SoC. The SoC
 carries two copies, one for each eye. Each is a hard macro of 372.816 x
 504.630 um with its own clock trees below ``core_clk`` and ``apb_clk``, and
 holds eight routed ``rast_tile`` instances and ten SRAMs. Both levels are
-signed off (tile sign-off run 2, top sign-off run 2).
+signed off (clean sign-off run 1).
 
 Every measured figure that these notes rely on stands once, in the table at
 the end, with the run that gave it. The text refers to its rows by name.
@@ -21,7 +21,7 @@ of the block's own routing is above M7 except power.
 Pins                                          Edge    Layer  Position (um)
 ============================================  ======  =====  ==============================
 ``splat_*`` (148)                             west    M4     y = 88.2 to 102.3
-``pix_*`` (148)                               east    M4     y = 88.2 to 116.9
+``pix_*`` (148)                               east    M4     y = 88.2 to 117.7
 ``apb_*``, both clocks, both resets,          south   M5     x = 257.2 to 305.4
 ``scan_en``, ``scan_in[64:0]``,
 ``scan_out[64]``
@@ -33,7 +33,7 @@ to 7)
 ``VDD``, ``VSS``                              face    M9     pairs every 6.0 um
 ============================================  ======  =====  ==============================
 
-The positions are pin centres in the final layout of top route run 11. The
+The positions are pin centres in the final layout of clean sign-off run 1. The
 splat and pixel pins sit just above the SRAMs of the south strip, near the
 block's south corners. The tile's own pins are described in the
 implementation plan, Floorplan.
@@ -200,7 +200,7 @@ Constraints    in each mode at SS and FF, every port's worst setup and hold   ``
                1 ps of sign-off's
 Top model      at SS and FF, each port group's worst setup and hold slack     ``macro_*.rpt``
                on the model is at most 5 ps better and 15 ps worse than on
-               the routed top
+               the routed top (60 ps worse for ``scan_en``)
 =============  =============================================================  =====================
 
 Sign-off reports one slack for every endpoint, with the start of its worst
@@ -213,7 +213,11 @@ from the clock pins. A model that reads better than the layout could hide a
 miss in the SoC, so its optimism has the tighter bound. The model merges
 the earliest data path of an input with the latest clock of its
 registers, so hold at the inputs reads up to about 10 ps worse on the
-model than on the layout. The TT model is built but not checked.
+model than on the layout. The model also gives ``scan_en`` one setup arc
+over all of its 127,578 endpoints, and reads it 20.4 ps worse than the
+routed top at SS (clean sign-off run 1). That port is held in functional
+mode and has 5 ns in shift, so its bound on pessimism is wider. The TT
+model is built but not checked.
 
 Measured figures
 ----------------
@@ -225,39 +229,38 @@ over the top with all eight tiles' netlists and parasitics.
 ========================================  ============================================  ====================
 Figure                                    Value                                         Run
 ========================================  ============================================  ====================
-Tile tree, clock pin to the tile's        196.4 to 215.3 ps at SS, 123.6 to 142.9 ps    tile route run 6
-registers (flow)                          at FF, 14,492 registers
-Tile mean arrival (sign-off)              188.2 ps SS, 145.6 ps TT, 123.8 ps FF         tile sign-off run 2
-Top tree, port to the top's registers     404.7 to 458.9 ps at SS, 275.6 to 310.3 ps    top route run 11
-(flow)                                    at FF, 11,558 sinks
-Top tree, port to tile and SRAM clock     238.6 to 427.6 ps at SS, 165.7 to 291.8 ps    top route run 11
-pins (flow)                               at FF
-``apb_clk`` tree, port to registers       60.0 to 61.1 ps at SS, 37.3 to 38.4 ps at     top route run 11
-(flow)                                    FF, 94 registers
-Mean arrival at the registers, the port   ``core_clk`` 406.6 ps SS, 321.4 ps TT, 277.1  top sign-off run 2
-budgets' reference                        ps FF; ``apb_clk`` 54.9 ps SS, 41.5 ps TT,
-                                          34.7 ps FF
-Port skew of ``core_clk`` in functional   26.2 ps SS, 13.8 ps TT, 9.3 ps FF             top sign-off run 2
+Tile tree, clock pin to the tile's        197.4 to 215.4 ps at SS, 123.3 to 143.2 ps    clean sign-off run 1,
+registers (flow)                          at FF, 14,492 registers                       tile flow
+Tile mean arrival (sign-off)              187.8 ps SS, 145.3 ps TT, 123.7 ps FF         clean sign-off run 1
+Top tree, port to the top's registers     417.7 to 469.7 ps at SS, 280.0 to 316.7 ps    clean sign-off run 1,
+(flow)                                    at FF, 11,558 sinks                           top flow
+Top tree, port to tile and SRAM clock     233.7 to 438.8 ps at SS, 157.1 to 300.2 ps    clean sign-off run 1,
+pins (flow)                               at FF                                         top flow
+``apb_clk`` tree, port to registers       62.2 to 64.2 ps at SS, 38.9 to 40.8 ps at     clean sign-off run 1,
+(flow)                                    FF, 94 registers                              top flow
+Mean arrival at the registers, the port   ``core_clk`` 416.9 ps SS, 329.6 ps TT, 284.0  clean sign-off run 1
+budgets' reference                        ps FF; ``apb_clk`` 57.9 ps SS, 43.8 ps TT,
+                                          36.8 ps FF
+Port skew of ``core_clk`` in functional   17.2 ps SS, 14.3 ps TT, 15.7 ps FF            clean sign-off run 1
 mode (limit 34.5 ps)
-Insertion to the latest register of the   459.7 ps SS, 315.7 ps FF, both modes          flat timing run 2
-block (flat, limit 650 ps)
-Skew over the block's 127,558 clock       69.6 ps SS, 53.8 ps FF, both modes            flat timing run 2
-sinks (flat, limit 120 ps)
-Scan chains of a tile                     8, of 1,811 or 1,812 flops                    scan shift check,
-                                                                                        tile route run 6
-Scan chains of the top                    chains 0 to 63 of 1,991 to 1,993 flops (180   scan shift check,
-                                          or 181 of the top's, a latch, one tile        top route run 11
-                                          chain); chain 64 of 94 flops; 127,578 flops
-                                          in all
-Shift-mode setup slack at 100 MHz         +4,503.3 ps SS                                top sign-off run 2
-Output setup at ``scan_out[39]``, the     +25.0 ps SS at sign-off; -16.3 ps in the      top sign-off run 2,
-worst output                              flow's two-corner report, which stays open    top route run 11
-Full-load power, standard cells at TT     604.73 mW, and 33.86 mW of SRAMs              idle power run 2
-Idle power, standard cells at TT (limit   6.47 mW, 1.07% of full load                   idle power run 2
+Insertion to the latest register of the   469.6 ps SS, 316.6 ps FF, both modes          clean sign-off run 1,
+block (flat, limit 650 ps)                                                              flat timing
+Skew over the block's clock sinks (flat,  70.2 ps SS, 55.8 ps FF, both modes            clean sign-off run 1,
+limit 120 ps)                                                                           flat timing
+Scan chains of a tile                     8, of 1,811 or 1,812 flops, 14,492 in all     clean sign-off run 1,
+                                                                                        scan shift check
+Scan chains of the top                    65 chains, the longest of 1,993 flops,        clean sign-off run 1,
+                                          127,578 flops in all                          scan shift check
+Shift-mode setup slack at 100 MHz         +4,495.8 ps SS                                clean sign-off run 1
+Output setup at ``scan_out[4]``, the      +74.6 ps SS                                   clean sign-off run 1
+worst output
+Full-load power, standard cells at TT     605.08 mW, and 33.86 mW of SRAMs              idle power run 4
+(own check)
+Idle power, standard cells at TT (limit   6.54 mW, 1.08% of full load                   idle power run 4
 15%)
-Sign-off power at TT, load window         tile 42.31 mW; top 418.49 mW with the tiles   tile sign-off run 2,
-                                          and SRAMs (estimate)                          top sign-off run 2
-Static IR drop in a tile (limit 0.5%)     VDD 0.295% (2.06 mV), VSS 0.254% (1.78 mV)    tile sign-off run 2
-Static IR drop on the top's grid (limit   VDD 1.34% (9.38 mV), VSS 1.78% (12.5 mV),     top sign-off run 2
+Sign-off power at TT, load window         tile 42.29 mW; top 418.46 mW with the tiles   clean sign-off run 1
+                                          and SRAMs (estimate)
+Static IR drop in a tile (limit 0.5%)     VDD 0.305% (2.14 mV), VSS 0.275% (1.93 mV)    clean sign-off run 1
+Static IR drop on the top's grid (limit   VDD 1.16% (8.15 mV), VSS 1.78% (12.5 mV),     clean sign-off run 1
 2.5%)                                     estimate
 ========================================  ============================================  ====================

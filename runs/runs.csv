@@ -36,3 +36,7 @@ signoff_rast_top_2,2026-12-25,rast_top,signoff,19.3,0.0,6.1,,0,12907.6,94313,3be
 idle_power_3,2026-12-25,rast_top,finish,,,,,,,,8614d4f,check,tile route 6 and top route 11; leakage from each cell's library average in both windows; idle 6.49 mW against 605.18 mW at TT (1.07%)
 rast_tile_route_7,2026-12-25,rast_tile,finish,13.1,0.0,5.0,0,0,11255.0,72129,cc05782,flow,scan_out budget 490 ps in the tile's flow; chain ends 47 to 90 ps faster; final timing one session a corner
 rast_top_route_12,2026-12-25,rast_top,finish,15.1,0.0,6.6,5,0,13087.9,101773,e730065,flow,on tile route 7; scan_out[15] +89.8 ps in the flow (-11.2 on route 11); overflow limit 6 edges; 0 router violations
+signoff_clean_1,2026-12-25,both,signoff,18.6,0.0,4.7,,0,11202.8,70340,07ce66f,signoff,"make signoff from a clean checkout, release bars; SIGNOFF PASS rast_tile (28) and rast_top (30); figures of the tile (top: setup +22.8, hold +4.9, 95,637 cells, 12,909.0 um2); own checks pass; hand-off set stopped on its model check; 8,912 s"
+flat_timing_3,2026-12-25,rast_top,finish,13.2,0.0,5.0,,,,,07ce66f,check,clean sign-off run 1; both modes; insertion 469.6 ps and skew 70.2 ps at SS
+idle_power_4,2026-12-25,rast_top,finish,,,,,,,,07ce66f,check,clean sign-off run 1; idle 6.536 mW against 605.081 mW at TT (1.08%)
+handoff_2,2026-12-25,rast_top,handoff,,,,,,,,b1b2f6c,check,build of clean sign-off run 1; scan_en got its own model bound (60 ps pessimism); 8 of 8 checks pass; 24 files

@@ -8,65 +8,79 @@ RGBA8 pixels, four per beat. It is hardened on ASAP7 at 1.45 GHz (SS, 0.63 V,
 level `rast_top`, which holds the list buffer, feeders, resolve, the APB
 register block and ten SRAMs.
 
-![Routed tile](doc/images/rast_tile_routed.png)
+![Routed top with its eight tiles](doc/images/rast_top_routed.png)
 
 The design is described in `doc/`: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the implementation plan (`doc/plan.rst`),
 the integration notes (`doc/integration.rst`), the design review
-(`doc/design_review.rst`) and the test plan (`doc/verification.rst`). The
-routed top is pictured in `doc/images/rast_top_routed.png`.
+(`doc/design_review.rst`), the test plan (`doc/verification.rst`) and the
+release note (`doc/release_1.0.rst`). The routed tile is pictured in
+`doc/images/rast_tile_routed.png`.
 
 ## Status
 
-The RTL is frozen at `LANES = 8` (last RTL change 728bae7). Die outlines at
-the freeze: `rast_tile` 179.280 x 89.640 um (16,070.7 um2), `rast_top`
-372.816 x 504.630 um (188,134.1 um2).
+Release 1.0 is signed off. It is built from commit 07ce66f, whose
+`make signoff` from a clean checkout with an empty `build/` rebuilt both
+levels from RTL to GDS and ended in SIGNOFF PASS at both, under the release
+bars (`signoff run --release`), with every own check passing
+(`runs/signoff_clean_1.rst`). Its last step, the hand-off set, stopped on
+the project's check of the top's timing model, whose bound was too tight
+for `scan_en`. With that check fixed (b1b2f6c), `make handoff` on the same
+build passed. Later commits change only documents, records, that check
+and the CI's thread count. Nothing is open: `signoff/pending` is empty.
 
-Both levels are signed off. The tile's whole sign-off run 2 on commit
-09a44ad and the top's whole run 2 on commit 3be544a each ended in SIGNOFF
-PASS (`runs/signoff_rast_tile_2.rst`, `runs/signoff_rast_top_2.rst`). One
-item stays open in `signoff/pending`: the flow's own two-corner report of
-the top reads -16.3 ps on eight scan_out ports, where sign-off reads
-+25.0 ps (`rast_top_flow_setup`, `runs/rast_top_route_9.rst`).
+The RTL is frozen at `LANES = 8` (last RTL change 728bae7). Die outlines at
+the freeze, now goals of the locked limits: `rast_tile` 179.280 x 89.640 um
+(16,070.7 um2), `rast_top` 372.816 x 504.630 um (188,134.1 um2).
 
 `make handoff` gathers the hand-off set of both levels in `build/handoff`
-(integration notes, Hand-off views). A plain timing session on that set
-alone reads every port slack of the top within 0.001 ps of top sign-off
-run 2, in both modes at SS and FF (hand-off run 1).
+(integration notes, Hand-off views). On the build of the clean sign-off
+run, a plain timing session on that set alone reads every port slack of
+the top within 0.001 ps of sign-off's, in both modes at SS and FF, and the
+set's eight checks pass (`runs/handoff_2.rst`).
 
-Figures come from the runs named in the table: tile route run 6 (29a7846),
-top route run 11 (6aadcc8), on the RTL of 728bae7.
+Every figure in the table comes from the clean sign-off run 1 on commit
+07ce66f: the tile's and the top's sign-off reports, the flow's final
+reports, and the own checks of the same build.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, tile | slack >= 0 | +22.6 ps func, +4,677.6 ps shift; TNS 0 | tile sign-off 2 |
-| Hold at FF, tile | slack >= 0 | +4.7 ps in both modes; TNS 0 | tile sign-off 2 |
-| Setup at SS, top | slack >= 0 | +19.3 ps func, +4,503.3 ps shift; TNS 0 | top sign-off 2 |
-| Hold at FF, top | slack >= 0 | +6.1 ps in both modes; TNS 0 | top sign-off 2 |
-| Flat timing, top and tiles | slack >= 0 | func: setup +15.0 ps SS, hold +5.6 ps FF; shift: setup +3,326.9 ps SS, hold +4.6 ps FF | flat timing 2 |
-| Router violations, DRC | 0 | 0 at both levels; sign-off routing and DRC pass at both | tile sign-off 2, top sign-off 2 |
-| Throughput | 4.0 cycles per splat | 4.000 | tile and top sign-off 2 bench |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | tile and top sign-off 2 |
-| Mutants | 85% of 30, 70% of 20 | tile 93.3% and 95.0%, top 93.3% and 85.0% | tile and top sign-off 2 |
-| Tile insertion delay | 250 ps (plan) | 196 to 215 ps at SS, 124 to 143 ps at FF | tile route 6 |
-| core_clk insertion, top and tiles | 650 ps | 459.7 ps SS, 315.7 ps FF, both modes | flat timing 2 |
-| core_clk skew, top and tiles | 120 ps | 69.6 ps SS, 53.8 ps FF, both modes | flat timing 2 |
-| Neighbouring tiles, tile 0 against boundary | 30 ps | 10.2 and 11.3 ps at SS, 11.1 and 13.2 ps at FF | flat timing 2 |
-| Hold buffers | under 7% of cell area | 1.79% tile, 2.33% top, 1.85% block | layout checks, route 6 and 11 |
-| SLVT | at most 35% of cells | 10.31% tile, 19.82% top, 11.68% block | layout checks, route 6 and 11 |
-| Tile utilization | 68% | 69.12% at placement | layout checks, tile route 6 |
-| Channels | 10 um or less | 5.40 um rows, 9.96 um columns | layout checks, top route 11 |
-| Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift`, route 6 and 11 |
-| Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv`, route 6 and 11 |
+| Setup, tile | slack >= 0 at SS and FF | func +18.6 ps SS, +180.6 ps FF; shift +4,714.0 ps SS; TNS 0 | tile sign-off |
+| Hold, tile | slack >= 0 at SS and FF | +17.3 ps SS, +4.7 ps FF in both modes; TNS 0 | tile sign-off |
+| Setup, top | slack >= 0 at SS and FF | func +22.8 ps SS, +143.5 ps FF; shift +4,495.8 ps SS; TNS 0 | top sign-off |
+| Hold, top | slack >= 0 at SS and FF | +17.7 ps SS, +4.9 ps FF in both modes; TNS 0 | top sign-off |
+| Port budgets of the top | slack >= 0 | worst output `scan_out[4]` +74.6 ps SS; port skew 17.2 ps SS (limit 34.5) | top sign-off |
+| Flat timing, top and tiles | slack >= 0 | func: setup +13.2 ps SS, hold +5.0 ps FF; shift: setup +3,110.7 ps SS, hold +5.0 ps FF | `make flat-timing` |
+| Flow's final reports | slack >= 0 | tile setup +13.1 ps SS, hold +5.0 ps FF; top setup +15.1 ps SS, hold +6.6 ps FF | flow gate |
+| Router violations, DRC | 0 | 0 at both levels; sign-off routing, DRC and LVS pass at both | both sign-offs |
+| Throughput | 4.0 cycles per splat | 4.000 | both sign-offs, bench |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | both sign-offs |
+| Mutants | 85% of 30, 70% of 20 | tile 93.3% and 95.0%, top 93.3% and 85.0% | both sign-offs |
+| core_clk insertion, top and tiles | 650 ps | 469.6 ps SS, 316.6 ps FF, both modes | `make flat-timing` |
+| core_clk skew, top and tiles | 120 ps | 70.2 ps SS, 55.8 ps FF, both modes | `make flat-timing` |
+| Neighbouring tiles, tile 0 against boundary | 30 ps | 13.0 and 16.4 ps at SS, 10.1 and 12.8 ps at FF, at most | `make flat-timing` |
+| Tile insertion delay | 250 ps (plan) | 197.4 to 215.4 ps at SS, 123.3 to 143.2 ps at FF | tile flow clock report |
+| Hold buffers | under 7% of cell area | 1.82% tile, 1.50% top, 1.78% block | `make layout-checks` |
+| SLVT | at most 35% of cells | 10.01% tile, 13.56% top, 10.53% block | `make layout-checks` |
+| Tile utilization | 68% | 69.12% at placement | `make layout-checks` |
+| Channels | 10 um or less | 5.40 um rows, 9.96 um columns | `make layout-checks` |
+| Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift` |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv` |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
-| Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` on f431d91 |
-| Idle power | 15% of full load | 1.07% (6.49 mW against 605.18 mW at TT) | idle power 3 |
-| Static IR drop, tile | 0.5% (plan share of 3%) | 0.295% VDD, 0.254% VSS | tile sign-off 2 |
-| Static IR drop, top | 2.5% (plan share of 3%) | 1.34% VDD, 1.78% VSS, tiles at 42.31 mW each | top sign-off 2 |
-| Cells, all levels | about 340,000 | about 656,000 placed | layout checks; `runs/synthesis_size_1.rst` |
+| Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` |
+| Idle power | 15% of full load | 1.08% (6.536 mW against 605.081 mW of standard cells at TT, workload windows) | `make idle-power` (idle power run 4) |
+| Static IR drop, tile | 0.5% (plan share of 3%) | 0.305% VDD, 0.275% VSS | tile sign-off |
+| Static IR drop, top | 2.5% (plan share of 3%) | 1.16% VDD, 1.78% VSS, tiles at 42.29 mW each | top sign-off |
+| Power at TT, workload | none | tile 42.29 mW; top 418.46 mW with the tiles and SRAMs (estimate) | both sign-offs |
+| Cells, all levels | about 340,000 | 658,357 placed (70,340 a tile, 95,637 in the top) | `make layout-checks` |
 
-The cell count is well above the plan, with `LANES = 8` kept for the
-throughput requirement; `runs/synthesis_size_1.rst` gives the reasons.
+The cell count is well above the requirements' estimate, with `LANES = 8`
+kept for the throughput requirement. The implementation plan, Size, gives
+the split by level and unit and the reasons.
+
+The project's idle-power check and sign-off read full-load power
+differently (`runs/idle_power_3.rst`). Against sign-off's standard-cell
+power of the workload the idle share is 1.70%.
 
 ## Building and testing
 
