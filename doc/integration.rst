@@ -115,7 +115,11 @@ that follows it. The idle-power check simulates that workload on the RTL,
 gives the activity of every register output, clock gate pin and input port
 to the final netlists of both levels, lets the timer propagate the rest, and
 prices both windows at TT with the extracted parasitics of the top and the
-eight tiles. Sign-off's power is a different sum (each tile at its own
+eight tiles. Leakage is each cell's average over its states in the library,
+the same in both windows. Because the timer spreads the activity through
+the logic, the check's full-load figure is about 57% above a netlist
+simulation's, so its idle share is the lower of the two (1.08% here, 1.70%
+against sign-off's standard-cell power). Sign-off's power is a different sum (each tile at its own
 run's figure, the top's own cells and the SRAMs) and is listed apart.
 Figures that include the SRAMs rest on their typical-only abstract and are
 estimates.
