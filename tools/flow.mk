@@ -44,9 +44,10 @@ CHECKPOINT=$(1) NETLIST=$(2) $(ROUTER_TOOL) -exit -no_splash -threads $(THREADS)
   > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
-# run_equiv NETLIST STAGES WORK: the netlist against the level's RTL
+# run_equiv NETLIST STAGES WORK [1]: the netlist against the level's RTL;
+# with 1, the netlist holds a planted fault that must be found
 define run_equiv
-RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" THREADS=$(THREADS) \
+RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" THREADS=$(THREADS) EXPECT_DIFFERENCE=$(if $(4),1,0) \
   EQUIV_TOOL=$(EQUIV_TOOL) REF_TOOL=$(SYNTH_TOOL) tools/eqcheck/equiv.sh $(LEVEL) $(1) $(2) $(3)
 endef
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # eqcheck of a netlist against the level's RTL: equiv.sh LEVEL NETLIST STAGES WORK
-# RTL_FILES, BLACKBOXES, THREADS, EQUIV_TOOL and REF_TOOL come from the environment.
+# RTL_FILES, BLACKBOXES, THREADS, EQUIV_TOOL, REF_TOOL and EXPECT_DIFFERENCE come from the environment.
 set -uo pipefail
 
 level=$1
@@ -47,6 +47,15 @@ tie_args=()
 python3 tools/eqcheck/drop_ports.py "${tie_args[@]}" "$netlist" "$work/in/net.v" "$level" scan_out || fail "netlist copy"
 cp -r "$stages" "$work/in/stages"
 
+# The stage files instance the black boxes without defining them, and
+# eqcheck leaves out a ladder whose stages it can't read. Each stage file
+# gets the boxes' pins, as the reference and the netlist do.
+if [[ -s $work/in/ref.v.boxes ]]; then
+  for stage in "$work"/in/stages/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
+
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -64,6 +73,26 @@ start=$(date +%s)
 status=$?
 seconds=$(( $(date +%s) - start ))
 verdict=$(grep -h 'Verdict:' "$work/eqcheck.out" | tail -1 | sed 's/.*Verdict: //')
+
+# What eqcheck made of the stage files. Stages that can't be read leave the
+# proof to an unguided search, whose time depends on the machine's load, so
+# that counts as a fault of the check's inputs.
+hints=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("hints", "")[:240])' "$work/report.json" 2>/dev/null)
+echo "  stages: ${hints:-no report}"
+if [[ $hints == *"no stage is read"* ]]; then
+  fail "exit $status after $seconds s: the stage files were not read"
+fi
+
+# A netlist with a planted fault must end in a difference (exit 1), never
+# in a proof or no answer
+if [[ ${EXPECT_DIFFERENCE:-0} == 1 ]]; then
+  if (( status == 1 )); then
+    echo "PASS $label: the planted fault is found in $seconds s"
+    echo "  $verdict"
+    exit 0
+  fi
+  fail "exit $status after $seconds s on a netlist with a planted fault: ${verdict:-no verdict}"
+fi
 
 # Only exit 0 is a proof; 2 is no answer
 if (( status == 0 )); then
