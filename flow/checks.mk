@@ -1,11 +1,11 @@
-# Checks of the netlists and the RTL: make equiv|scan-shift LEVEL=..., make xcheck|bench4|reset-start
+# Checks of the netlists and the RTL: make equiv|equiv-fault|scan-shift LEVEL=..., make xcheck|bench4|reset-start
 
 CHECKS := build/checks/$(LEVEL)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
   $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: equiv scan-shift xcheck bench4 reset-start
+.PHONY: equiv equiv-fault scan-shift xcheck bench4 reset-start
 
 # Netlist of a router checkpoint, without taps
 $(CHECKS)/%.v: $(BUILD)/%.odb
@@ -26,6 +26,13 @@ equiv: $(EQUIV_NETLIST) $(CHECKS)/synth/stages/hints.lec
 	  && echo "the flow's netlist $(BUILD)/synth.v matches the synthesis of this RTL" \
 	  || echo "note: $(BUILD)/synth.v differs from a synthesis of this RTL"
 	$(call run_equiv,$(EQUIV_NETLIST),$(CHECKS)/synth/stages,$(CHECKS)/equiv_$(EQUIV_STAGE))
+
+# The same proof on a copy of the netlist with one AND gate changed to an
+# OR, which must end in a difference
+equiv-fault: $(EQUIV_NETLIST) $(CHECKS)/synth/stages/hints.lec
+	mkdir -p $(CHECKS)/fault_$(EQUIV_STAGE)
+	python3 scripts/swap_gate.py $(EQUIV_NETLIST) $(CHECKS)/fault_$(EQUIV_STAGE)/swapped.v
+	$(call run_equiv,$(CHECKS)/fault_$(EQUIV_STAGE)/swapped.v,$(CHECKS)/synth/stages,$(CHECKS)/equiv_fault_$(EQUIV_STAGE),1)
 
 # Scan shift through every chain of the stitched netlist. The chain table
 # (scan_chains.svh) is generated from the netlist next to the simulation copy.
