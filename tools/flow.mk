@@ -69,3 +69,16 @@ $(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top
   grep -E '^BENCH (PASS|FAIL)' $(1) || { tail -20 $(1); echo "FAIL rast_tb: no result line in $(1)"; }; \
   grep -q '^BENCH PASS' $(1) && test $$status -eq 0
 endef
+
+# Inputs of the equivalence checks, so that a changed script or job file
+# redoes what depends on it
+EQUIV_INPUTS := tools/synth.tcl $(wildcard tools/eqcheck/*)
+
+# run_equiv_job NETLIST STAGES WORK JOB [1]: run_equiv under another job
+# file of tools/eqcheck, with the ports of REMOVED_PORTS left out of both
+# sides
+define run_equiv_job
+RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" THREADS=$(THREADS) EXPECT_DIFFERENCE=$(if $(5),1,0) \
+  EQUIV_JOB=tools/eqcheck/$(4).job REMOVED_PORTS="$(REMOVED_PORTS)" \
+  EQUIV_TOOL=$(EQUIV_TOOL) REF_TOOL=$(SYNTH_TOOL) tools/eqcheck/equiv.sh $(LEVEL) $(1) $(2) $(3)
+endef

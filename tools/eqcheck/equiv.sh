@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # eqcheck of a netlist against the level's RTL: equiv.sh LEVEL NETLIST STAGES WORK
-# RTL_FILES, BLACKBOXES, THREADS, EQUIV_TOOL, REF_TOOL and EXPECT_DIFFERENCE come from the environment.
+# RTL_FILES, BLACKBOXES, THREADS, EQUIV_TOOL, REF_TOOL and EXPECT_DIFFERENCE come from the environment,
+# and EQUIV_JOB and REMOVED_PORTS may replace the level's job and its scan outputs.
 set -uo pipefail
 
 level=$1
 netlist=$(realpath "$2")
 stages=$(realpath "$3")
 root=$(pwd)
-job=$root/tools/eqcheck/$level.job
+job=$(realpath -m "${EQUIV_JOB:-$root/tools/eqcheck/$level.job}")
 label="equiv $level $(basename "$netlist")"
+removed=${REMOVED_PORTS-scan_out}
 
 fail() {
   echo "FAIL $label: $*"
@@ -31,7 +33,10 @@ mapfile -t libraries < <(tclsh tools/eqcheck/liberty_files.tcl "$level")
 
 # Reference without the scan outputs, which synthesis ties and the
 # placement stitches
-ref_args=(--top "$level" --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v")
+ref_args=(--top "$level" --findings "$work/in/ref.findings" -o "$work/in/ref.v")
+for port in $removed; do
+  ref_args+=(--remove-port "$port")
+done
 for library in "${libraries[@]}"; do
   ref_args+=(--lib "$library")
 done
@@ -44,7 +49,11 @@ done
 # ties them to 0
 tie_args=()
 [[ $level == rast_top ]] && tie_args=(--tie scan_in)
-python3 tools/eqcheck/drop_ports.py "${tie_args[@]}" "$netlist" "$work/in/net.v" "$level" scan_out || fail "netlist copy"
+if [[ -n $removed ]]; then
+  python3 tools/eqcheck/drop_ports.py "${tie_args[@]}" "$netlist" "$work/in/net.v" "$level" $removed || fail "netlist copy"
+else
+  cp "$netlist" "$work/in/net.v"
+fi
 cp -r "$stages" "$work/in/stages"
 
 # The stage files instance the black boxes without defining them, and
