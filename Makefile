@@ -210,6 +210,7 @@ clean-level:
 # Checks of netlists and RTL, the project's own layout checks, sign-off and
 # the landing checks
 include flow/checks.mk
+include flow/proofs.mk
 include flow/layout_checks.mk
 include flow/timing_checks.mk
 include flow/power_checks.mk
