@@ -2,19 +2,9 @@
 
 PROOFS := build/proofs
 
-# Units under proof: the module compared, the RTL file that a recipe
-# changes, the RTL read, the clock constraint for synthesis, the job and the
-# outputs left out of the comparison. The tile's wrapper stretches every
-# reset to the minimum core reset, because a later reset of one cycle during
-# a swap, which is not a legal reset, would show the swap stage of mutant 101.
-PROOF_TOP_tile := rast_tile_long_reset
-PROOF_CHANGED_tile := rtl/rast_tile.sv
-PROOF_RTL_tile := $(RTL_FILES_rast_tile) tests/cases/rast_tile_long_reset.sv
-PROOF_SDC_tile := constraints/rast_tile.func.sdc
-PROOF_KEEP_tile := $(KEEP_MODULES_rast_tile)
-PROOF_JOB_tile := rast_tile_long_reset
-PROOF_REMOVED_tile := scan_out
-
+# Units under proof by equivalence: the module compared, the RTL file that
+# a recipe changes, the RTL read, the clock constraint for synthesis, the
+# job and the outputs left out of the comparison.
 # pix_data, pix_first, pix_last and pix_tile are read as 0 while pix_valid
 # is low, because the interface leaves them undefined then
 PROOF_TOP_pixel := rast_pixel_out_defined
@@ -26,12 +16,9 @@ PROOF_JOB_pixel := rast_pixel_out_defined
 PROOF_REMOVED_pixel :=
 
 # Cases: recipe in tests/cases, unit, and 1 where a difference must be found
-PROOF_CASES := mutant_101 mutant_101_fault mutant_110 mutant_110_fault
-PROOF_UNIT_mutant_101 := tile
-PROOF_UNIT_mutant_101_fault := tile
+PROOF_EQUIV_CASES := mutant_110 mutant_110_fault
 PROOF_UNIT_mutant_110 := pixel
 PROOF_UNIT_mutant_110_fault := pixel
-PROOF_DIFFERENCE_mutant_101_fault := 1
 PROOF_DIFFERENCE_mutant_110_fault := 1
 
 # mutant_proof CASE UNIT: the changed copy, its synthesis with the stage
@@ -63,7 +50,34 @@ proof-$(1): $(PROOFS)/$(1)/synth/stages/hints.lec
 	$$(call run_equiv_job,$(PROOFS)/$(1)/synth/synth.v,$(PROOFS)/$(1)/synth/stages,$(PROOFS)/$(1)/equiv,$(PROOF_JOB_$(2)),$(PROOF_DIFFERENCE_$(1)))
 endef
 
-$(foreach case,$(PROOF_CASES),$(eval $(call mutant_proof,$(case),$(PROOF_UNIT_$(case)))))
+$(foreach case,$(PROOF_EQUIV_CASES),$(eval $(call mutant_proof,$(case),$(PROOF_UNIT_$(case)))))
+
+# Mutant 101 takes the swap stage's reset away. The stage shifts in
+# front_valid, which the reset clears in its first cycle, so the stage is
+# empty after eight reset cycles from any state. While the reset lasts the
+# lanes' clear is held and the drain-set write is reset, so the stage drives
+# nothing else, and after a reset of the specified length the tile is as
+# without the change. The equivalence job gave no answer on the whole tile
+# within 900 s, so a bounded proof from a free start state shows this on the
+# changed copy. With seven reset cycles it must fail.
+SWAP_PROOF_FILES := rtl/rast_pkg.sv rtl/rast_clock_gate.sv tb/unit/ICGx1_ASAP7_75t_R.sv rtl/rast_sync.sv \
+  rtl/rast_lane.sv $(PROOFS)/mutant_101/rtl/rast_tile.sv tests/cases/rast_tile_swap_props.sv
+
+$(PROOFS)/mutant_101/rtl/rast_tile.sv: rtl/rast_tile.sv tests/cases/mutant_101.patch
+	mkdir -p $(@D)
+	patch -s --fuzz=0 --no-backup-if-mismatch -r - -o - $< < tests/cases/mutant_101.patch > $@.new \
+	  || { rm -f $@.new; echo "FAIL mutant_101: tests/cases/mutant_101.patch does not apply to $<"; exit 1; }
+	! cmp -s $< $@.new || { rm -f $@.new; echo "FAIL mutant_101: the recipe changed nothing"; exit 1; }
+	mv $@.new $@
+
+.PHONY: proof-mutant_101 proof-mutant_101_short
+proof-mutant_101: $(SWAP_PROOF_FILES)
+	scripts/formal_bmc.sh $(PROOFS)/formal/mutant_101 rast_tile 24 pass -DRESET_CYCLES=8 $(SWAP_PROOF_FILES)
+
+proof-mutant_101_short: $(SWAP_PROOF_FILES)
+	scripts/formal_bmc.sh $(PROOFS)/formal/mutant_101_short rast_tile 24 fail -DRESET_CYCLES=7 $(SWAP_PROOF_FILES)
+
+PROOF_CASES ?= $(PROOF_EQUIV_CASES) mutant_101 mutant_101_short
 
 # Every case in turn, with one line a case and its time from recipe to
 # verdict. Only the cases with a planted fault pass on a difference.
