@@ -1,7 +1,7 @@
 # Landing checks: the sign-off command's function checks, mutants and
 # coverage (from the RTL freeze on), the flow at full size through detailed
 # routing, the ECO and the finish at both levels, the gate on slack and router violations, equivalence of each
-# level's last netlist, early sign-off on each placed layout and the
+# level's last netlist and the top's with a planted fault, the mutant proofs, early sign-off on each placed layout and the
 # floorplan checks. Each sub-make names its BUILD, because the parent
 # exports its own. The function checks and the flow share no files, so
 # `make -j2 ci` runs them side by side.
@@ -44,3 +44,5 @@ ci-gate: ci-flow
 ci-equiv: ci-flow
 	$(MAKE) equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final THREADS=4
 	$(MAKE) equiv LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final THREADS=4
+	$(MAKE) equiv-fault LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final THREADS=4
+	$(MAKE) mutant-proofs THREADS=4

@@ -47,7 +47,8 @@ own-checks: top-layout
 	  "scan-shift LEVEL=rast_top BUILD=build/rast_top SCAN_STAGE=6_final" \
 	  "equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final" \
 	  "equiv LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
-	  xcheck bench4 reset-start layout-checks flat-timing idle-power; do \
+	  "equiv-fault LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
+	  xcheck bench4 reset-start mutant-proofs layout-checks flat-timing idle-power; do \
 	  $(MAKE) $$target THREADS=$(CHECK_THREADS) || status=1; \
 	done; \
 	exit $$status
