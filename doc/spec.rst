@@ -364,3 +364,79 @@ With no screen tile queued and the APB quiet, every tile's clock gate and the
 top's gates of the list buffer, feeders, resolve and register block are
 closed. Only the input and APB front ends, the ungated tree above the gates,
 and leakage remain, at most 15% of the power at full load on the workload.
+
+The gates that this rests on are each tile's root gate (``u_clock_gate`` in
+``rast_tile``, eight in all) and four gates of the top: the term entry
+registers (``u_entry_clock_gate``), the list buffer and feeders
+(``u_front.u_feeder_gate``), resolve (``u_back.u_clock_gate``) and the register
+block (``u_regs.u_core.u_clock_gate``). The lanes' own gates are not counted
+here.
+
+Idle is judged at the ports. The reference edge is the ``core_clk`` rising
+edge at which the last of these events happens:
+
+* the last pixel beat of the last accepted screen tile is taken (``pix_valid``,
+  ``pix_ready`` and ``pix_last`` high, with no record of a further tile
+  accepted),
+* ``core_rst_n`` rises at the end of a core reset (the edge it rises after),
+* the APB has been quiet for 3 ``apb_clk`` cycles (``apb_psel`` low and
+  ``apb_rst_n`` high).
+
+From then on, as long as no record is accepted, no commit is pending and
+``CTRL.GATE_OFF`` is 0, each gate passes no clock edge later than the bound
+below. When the next screen tile starts, each gate must pass an edge again
+within the opening bound, counted from the edge at which its first record is
+accepted (``splat_valid`` and ``splat_ready`` high).
+
+==================  ==========  ==========  ======================================
+Gate                Closed      Opens       Reason
+                    after       within
+==================  ==========  ==========  ======================================
+Tile root gates     6 cycles    7 cycles    The enable follows ``tiles_clock_enable``
+                                            through two registers.
+Term entry          4 cycles    5 cycles    Shares ``tiles_clock_enable`` with the
+                                            tiles, one register earlier.
+Feeders             5 cycles    2 cycles    Opens on the write of the first record.
+Resolve             5 cycles    first beat  Opens on the tile's last flag.
+Register block      5 cycles    1 cycle     Opens on ``tile_opened``.
+==================  ==========  ==========  ======================================
+
+The closing bounds are set by the end of a core reset. The release passes the
+synchronizer and the distribution stages, and the entry registers' gate,
+which is open only for ``core_reset`` itself, closes after 4 cycles. The
+feeders, resolve and the register block hold their gates open for one more
+cycle so that every gated register sees the reset end. A tile's reset passes
+one more register and the tile also holds its gate open one cycle after,
+which gives 6. After the last pixel beat the bounds are shorter. The
+beat clears resolve's tile count and raises ``tile_sent`` for one cycle, so
+resolve and the register block pass one edge more. The feeders have been
+idle since the last splat left the pipeline. The tiles and entry registers
+stop ``TILE_CLOCK_HOLD`` (304) cycles after that, while the last tile slot of
+the drain and the 64 beats of resolve take longer, so these gates are
+already closed at the last beat. An APB access ends on the register side a
+full ``apb_clk`` cycle before ``apb_psel`` falls, because the request falls
+with ``apb_pready``, and the acknowledge follows within 4 ``core_clk``
+cycles.
+
+The opening bounds follow the path of the first record. It is accepted at
+edge 0, sets ``tile_opened`` and the input register, and is written into
+its bank at edge 1, which opens the register block's gate at edge 1 and the
+feeders' gate at edge 2. The fetch waits one cycle for that write to the same
+SRAM and issues at edge 3, so ``pipeline_busy`` rises and
+``tiles_clock_enable`` follows at edge 4, the entry gate opens at edge 5 and
+the tiles, after ``tile_clock_enable`` and their own request register, at
+edge 7. Resolve opens with the tile's last flag, which follows the feeding
+of the whole list at 4 cycles a splat, so its gate is only required to open
+before the tile's first pixel beat is taken.
+
+Gates are held open in these cases:
+
+* through a core reset and one cycle after it (every gate),
+* while ``CTRL.GATE_OFF`` is 1 (every functional gate, the lanes' included),
+* while ``scan_en`` is high (every gate),
+* during an APB access, from the synchronized request until the acknowledge
+  falls (register block),
+* while a commit waits for the next screen tile (register block).
+
+The top-level testbench checks these bounds in every run, on the RTL and on
+the netlists, by counting the edges of each gate's ICG cell.
