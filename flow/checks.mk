@@ -75,7 +75,7 @@ BENCH4_SEED ?= 1
 BENCH4_RTL ?= $(RTL_FILES_rast_top)
 BENCH4_OUT ?= build/checks/bench4
 BENCH4_FILES = $(BENCH4_RTL) tb/models/fakeram_256x128.sv \
-  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v model/rast_model.sv tb/rast_tb.sv
+  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v model/rast_model.sv tb/rast_gate_monitor.sv tb/rast_tb.sv
 
 bench4: $(addprefix bench4-,$(BENCH4_TESTS))
 
@@ -118,6 +118,6 @@ lanes2:
 	verilator --binary --timing -j $(THREADS) --top-module rast_tb -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique --Mdir $(LANES2_OUT)/obj -o rast_tb \
 	  $(LANES2_RTL) tb/models/fakeram_256x128.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  model/rast_model.sv tb/rast_tb.sv > $(LANES2_OUT)/build.log 2>&1 || { tail -20 $(LANES2_OUT)/build.log; exit 1; }
+	  model/rast_model.sv tb/rast_gate_monitor.sv tb/rast_tb.sv > $(LANES2_OUT)/build.log 2>&1 || { tail -20 $(LANES2_OUT)/build.log; exit 1; }
 	$(LANES2_OUT)/obj/rast_tb +test=workload +seed=1 +period_ns=0.69 | tee $(LANES2_OUT)/workload.log
 	grep -q '^BENCH PASS' $(LANES2_OUT)/workload.log
