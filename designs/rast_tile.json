@@ -41,7 +41,7 @@
       "rtl/rast_top.sv",
       "rtl/rast_weight.sv",
       "model/rast_model.sv",
-      "tb/rast_gate_monitor.sv",
+      "tb/rast_gate_pkg.sv",
       "tb/rast_tb.sv"
     ],
     "inc": [],

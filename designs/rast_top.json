@@ -52,7 +52,7 @@
     "top": "rast_tb",
     "files": [
       "model/rast_model.sv",
-      "tb/rast_gate_monitor.sv",
+      "tb/rast_gate_pkg.sv",
       "tb/rast_tb.sv"
     ],
     "inc": [],

@@ -1,4 +1,4 @@
-# Checks of the netlists and the RTL: make equiv|equiv-fault|scan-shift LEVEL=..., make xcheck|bench4|reset-start
+# Checks of the netlists and the RTL: make equiv|equiv-fault|scan-shift LEVEL=..., make xcheck|bench4|gate-check|reset-start
 
 CHECKS := build/checks/$(LEVEL)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -75,12 +75,54 @@ BENCH4_SEED ?= 1
 BENCH4_RTL ?= $(RTL_FILES_rast_top)
 BENCH4_OUT ?= build/checks/bench4
 BENCH4_FILES = $(BENCH4_RTL) tb/models/fakeram_256x128.sv \
-  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v model/rast_model.sv tb/rast_gate_monitor.sv tb/rast_tb.sv
+  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v model/rast_model.sv tb/rast_gate_pkg.sv tb/rast_tb.sv
 
 bench4: $(addprefix bench4-,$(BENCH4_TESTS))
 
 bench4-%:
 	$(call run_bench,$(BENCH4_OUT)/$*.log,$(BENCH4_FILES),+test=$* +seed=$(BENCH4_SEED) +period_ns=0.69)
+
+# The clock gates that idle power rests on, checked in every run of the top
+# testbench with a monitor bound into each ICG cell. The sign-off bench
+# stays at the ports, so the monitors are built here alone, in two states as
+# the sign-off bench runs. GATE_RTL takes another copy of the RTL, and
+# gate-check-fault one whose tile root gate never closes, which must fail.
+GATE_TESTS ?= $(BENCH4_TESTS)
+GATE_RTL ?= $(RTL_FILES_rast_top)
+GATE_OUT ?= build/checks/gate_check
+
+.PHONY: gate-check gate-check-fault
+gate-check:
+	mkdir -p $(GATE_OUT)
+	verilator --binary --timing -j $(THREADS) --top-module rast_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --Mdir $(GATE_OUT)/obj -o rast_tb \
+	  $(GATE_RTL) tb/models/fakeram_256x128.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  model/rast_model.sv tb/rast_gate_pkg.sv tb/rast_gate_monitor.sv tb/rast_tb.sv \
+	  > $(GATE_OUT)/build.log 2>&1 || { tail -20 $(GATE_OUT)/build.log; exit 1; }
+	@status=0; \
+	for test in $(GATE_TESTS); do \
+	  log=$(GATE_OUT)/$$test.log; \
+	  $(GATE_OUT)/obj/rast_tb +test=$$test +seed=1 +period_ns=0.69 +gate_check > $$log 2>&1; result=$$?; \
+	  grep -q '^BENCH PASS' $$log && [ $$result -eq 0 ] && echo "PASS gate-check $$test: $$(grep -h 'clock gates:' $$log)" \
+	    || { grep -m1 -h 'ERROR' $$log; echo "FAIL gate-check $$test"; status=1; }; \
+	done; \
+	exit $$status
+
+GATE_FAULT_OUT := build/checks/gate_fault
+
+$(GATE_FAULT_OUT)/rtl/rast_tile.sv: rtl/rast_tile.sv tests/cases/tile_gate_open.patch
+	mkdir -p $(@D)
+	patch -s --fuzz=0 --no-backup-if-mismatch -r - -o - $< < tests/cases/tile_gate_open.patch > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+gate-check-fault: $(GATE_FAULT_OUT)/rtl/rast_tile.sv
+	@if $(MAKE) --no-print-directory gate-check GATE_TESTS=workload GATE_OUT=$(GATE_FAULT_OUT) \
+	  GATE_RTL="$(patsubst rtl/rast_tile.sv,$<,$(RTL_FILES_rast_top))" > $(GATE_FAULT_OUT)/make.log 2>&1; then \
+	  echo "FAIL gate-check-fault: the workload passed with a tile root gate that never closes"; exit 1; \
+	fi; \
+	grep -q 'BENCH FAIL' $(GATE_FAULT_OUT)/workload.log && grep -m1 -h 'clock gate' $(GATE_FAULT_OUT)/workload.log \
+	  && echo "PASS gate-check-fault: the workload fails on the open tile gate"
 
 # First screen tile after a minimum core reset, in two states, with the
 # registers that have no reset started at zeros, ones and a pattern. The
@@ -118,6 +160,6 @@ lanes2:
 	verilator --binary --timing -j $(THREADS) --top-module rast_tb -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique --Mdir $(LANES2_OUT)/obj -o rast_tb \
 	  $(LANES2_RTL) tb/models/fakeram_256x128.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  model/rast_model.sv tb/rast_gate_monitor.sv tb/rast_tb.sv > $(LANES2_OUT)/build.log 2>&1 || { tail -20 $(LANES2_OUT)/build.log; exit 1; }
+	  model/rast_model.sv tb/rast_gate_pkg.sv tb/rast_tb.sv > $(LANES2_OUT)/build.log 2>&1 || { tail -20 $(LANES2_OUT)/build.log; exit 1; }
 	$(LANES2_OUT)/obj/rast_tb +test=workload +seed=1 +period_ns=0.69 | tee $(LANES2_OUT)/workload.log
 	grep -q '^BENCH PASS' $(LANES2_OUT)/workload.log

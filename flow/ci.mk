@@ -1,5 +1,5 @@
 # Landing checks: the sign-off command's function checks, mutants and
-# coverage (from the RTL freeze on), the flow at full size through detailed
+# coverage (from the RTL freeze on), the clock-gate check, the flow at full size through detailed
 # routing, the ECO and the finish at both levels, the gate on slack and router violations, equivalence of each
 # level's last netlist and the top's with a planted fault, the mutant proofs, early sign-off on each placed layout and the
 # floorplan checks. Each sub-make names its BUILD, because the parent
@@ -21,6 +21,7 @@ ci-function:
 	  --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/rast_tile.toml --only lock,design,coverage -j $(CI_SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_tile_function
+	$(MAKE) gate-check gate-check-fault THREADS=$(CI_SIGNOFF_CORES)
 
 ci-flow:
 	$(MAKE) finish gds views LEVEL=rast_tile BUILD=build/rast_tile THREADS=$(CI_TILE_THREADS)

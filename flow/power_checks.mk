@@ -23,7 +23,7 @@ POWER_MIN_SHARE ?= 0.95
 POWER_SIM := $(POWER_WORK)/obj/rast_power_tb
 POWER_SIM_FILES := $(RTL_FILES_rast_top) tb/models/fakeram_256x128.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  model/rast_model.sv tb/rast_gate_monitor.sv tb/rast_tb.sv tb/power/rast_power_tb.sv
+  model/rast_model.sv tb/rast_gate_pkg.sv tb/rast_tb.sv tb/power/rast_power_tb.sv
 
 $(POWER_SIM): $(POWER_SIM_FILES)
 	mkdir -p $(POWER_WORK)

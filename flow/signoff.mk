@@ -48,7 +48,7 @@ own-checks: top-layout
 	  "equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final" \
 	  "equiv LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
 	  "equiv-fault LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
-	  xcheck bench4 reset-start mutant-proofs layout-checks flat-timing idle-power; do \
+	  xcheck bench4 gate-check gate-check-fault reset-start mutant-proofs layout-checks flat-timing idle-power; do \
 	  $(MAKE) $$target THREADS=$(CHECK_THREADS) || status=1; \
 	done; \
 	exit $$status
