@@ -438,5 +438,6 @@ Gates are held open in these cases:
   falls (register block),
 * while a commit waits for the next screen tile (register block).
 
-The top-level testbench checks these bounds in every run, on the RTL and on
-the netlists, by counting the edges of each gate's ICG cell.
+The top-level testbench checks these bounds in every run when it is built
+with a monitor in each ICG cell (``make gate-check``), which counts the
+edges that each gate passes.
