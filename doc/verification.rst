@@ -143,13 +143,16 @@ random         30 lists of 1 to 400 splats with 10% edge splats,    RUN at 0 hol
                and replaced offers, random back-pressure, GATE_OFF  independence
                by seed, three RUN pauses
 chunks         lists of 1,024 and 2,500, then 72, 1,024 and 72,     cycles per splat     DR1
-               then 1,025 and 1,024
+               then 1,025 and 1,024, then 40 idle cycles and a
+               list of 72
 edge           a weight table with slopes of both signs, empty      colour of 96 opaque  R2
                tiles, one-splat tiles, void, subnormal and          splats, weight-full
                saturating splats, depth at every exponent, stray    pixel, dropped
                records and ``splat_first`` inside a tile, 96        records
                opaque full-weight splats of (200, 100, 50), 4,200
-               full-weight splats, huge, tiny and elongated splats
+               full-weight splats, huge, tiny and elongated splats,
+               then three tiles at rounding and weight-sum edges
+               (see Mutants)
 backpressure   three 1,024-splat lists and two of 200 with          input held, no beat  R1
                ``pix_ready`` held low for 15,000 cycles, then 12    while held low
                lists behind long random stalls
@@ -196,7 +199,8 @@ Running
 The file list of a run is ``rtl/rast_pkg.sv``, the other files of ``rtl/``,
 ``tb/models/fakeram_256x128.sv``, the ASAP7 sequential cell models
 (``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``,
-for the clock-gate cell), ``model/rast_model.sv`` and ``tb/rast_tb.sv``. A
+for the clock-gate cell), ``model/rast_model.sv``, ``tb/rast_gate_pkg.sv``
+and ``tb/rast_tb.sv``. A
 Verilator build and one run::
 
    verilator --binary --timing -j 2 --top-module rast_tb -f files.f \
@@ -422,62 +426,131 @@ per splat.
 Nothing is excluded, so neither configuration file has a
 ``[[coverage.exclude]]`` entry, and no uncovered item is left open.
 
-Mutants that no port test can catch
------------------------------------
+Mutants
+-------
 
-The mutant check leaves the four control mutants below alive (line numbers
-as the check gives them). Each was repeated against this testbench with the
-mutant switched on, and all eleven runs pass. None of them changes anything that the interface defines, for the
-reasons given.
+The sign-off mutant check draws 30 mutants from all the RTL of a level and
+20 more from its control logic, and runs the twelve runs against each. A
+mutant is caught when a run fails or hangs. The sign-off bench must stay at
+the ports, so a mutant whose only effect is inside the block, or on power,
+survives there. Each survivor is answered by a test of the project's own or
+by a proof that is kept in the repository and run from make.
 
-======  ==========================================  ==============================================
-Mutant  Change                                      Why no port test can see it
-======  ==========================================  ==============================================
-98      the root clock gate of ``u_tile_w3`` is     The gate closes only after ``TILE_CLOCK_HOLD``
-        always open (``rast_tile.sv`` line 70)      idle cycles, when the tile's term and drain
-                                                    inputs are idle and its counters stand at 0.
-                                                    With the clock running, the lanes keep
-                                                    circulating the held sums with an alpha of 0,
-                                                    which leaves them unchanged, and the drain
-                                                    register reloads data that the back end
-                                                    ignores while the drain valid is low. Only the
-                                                    power changes.
-100     the swap stage of ``u_tile_e2`` loses its   The reset clears ``front_count`` in its first
-        reset (``rast_tile.sv`` line 181)           cycle, so the seven-stage ``swap_stage``
-                                                    shifts in zeros and is empty after eight
-                                                    cycles. A core reset lasts at least 48 cycles,
-                                                    so the stage is empty when it ends. Only a
-                                                    reset below the specified minimum would show
-                                                    the fault. The reset_core run resets the core
-                                                    at 12 points of a screen tile. Probed in a
-                                                    separate build, tile e2 is blending at five
-                                                    of them, holds a non-zero ``swap_stage`` at
-                                                    four and is draining at two, and the run
-                                                    passes with the mutant on.
-106     ``fill_b`` of ``u_tile_e2`` loads in every  The feeder drives the four beats of a splat in
-        cycle (``rast_tile.sv`` line 143)           consecutive cycles from one shift register
-                                                    (``stage_valid`` 11 to 14), and nothing
-                                                    between the feeder and the tile can stall
-                                                    them, so at beat 2 the register holds beat 1
-                                                    either way. A core reset can cut a splat
-                                                    short, but the next splat reloads the
-                                                    register before its own beat 2.
-109     the packing register of                     The extra load writes only the slot that the
-        ``u_back.u_pixel_out`` loads in every       next valid pixel overwrites before the beat is
-        cycle (``rast_pixel_out.sv`` line 48)       pushed, so every beat carries the same data
-                                                    under any back-pressure. Only ``pix_data``
-                                                    while ``pix_valid`` is low changes, and the
-                                                    interface leaves it undefined.
-======  ==========================================  ==============================================
+==========  ======  =================================================  ====================================
+Level       Mutant  Change                                             Answered by
+==========  ======  =================================================  ====================================
+@@SURVIVORS@@
+==========  ======  =================================================  ====================================
 
-For mutant 109 we also compared two copies of ``rast_pixel_out``, with and
-without the change, in a formal miter with free inputs after a reset. The
-k-induction proof (SymbiYosys with Yices) shows equal ``pix_valid`` and
-``beat_room`` in every cycle and equal ``pix_data``, ``pix_first``,
-``pix_last`` and ``pix_tile`` whenever ``pix_valid`` is high, and a cover
-trace shows ``pix_data`` differing while ``pix_valid`` is low. A write
-fault in one packing slot makes the same proof fail. The miter is not kept
-in the repository.
+Before the directed tiles and the gate check, clean sign-off run 1 left
+three survivors in the tile (23, 24, 99) and five in the top (21, 25, 99,
+101, 110), the same eight that a later clean run of commit 073ae3f left.
+
+Directed tiles
+~~~~~~~~~~~~~~
+
+Four data-path mutants needed values that the random runs never reach. The
+edge run now ends with three directed tiles under one configuration
+(segment 1 of the weight table at 19, segment 2 at 1, the others at their
+reset values, background ``0x748D748B``). The scoreboard compares every
+pixel with the model as for any other tile, and a guard in the testbench
+fails the run if a later edit moves a tile off its edge, using the model's
+drained words.
+
+* Tile 0x0E0F is one flat splat (conic 0) of opacity 93 and colour
+  (0, 255, 2). It leaves a transmittance of 41,727 on every pixel, at which
+  each of the four resolved bytes sits on a rounding edge, so one LSB of
+  transmittance moves all of them. Top mutant 21 (a transmittance LSB of
+  tile e3's drain set inverted) fails there with ``got a75aa758, expected
+  a65ba659``.
+* Tile 0x1011 is one splat narrow in x (conic a ``0x0D92``, opacity 129,
+  weight 19, green 107). Every weight sum stays below 2^22, so the drain
+  word is not shifted, and the green sums of columns 6 and 4 differ in
+  bit 0 in a way that moves column 4's rounded green. Tile mutant 24 (one
+  drain select of lane 5 stuck at 1) fails there with ``got baa17063,
+  expected baa16f63``.
+* Tile 0x1213 holds 4,138 splats: 4,116 of opacity 255 and 21 of opacity 21,
+  all at weight 1,023, which bring every weight sum to 2^30 - 1, then one of
+  weight 1 that must be refused. Blue is 1 throughout, so bit 34 of the blue
+  sum is clear while the drain word is shifted by 8. Top mutant 25 (bit 3 of
+  a held weight sum inverted) accepts the last splat, wraps the sum and
+  shows the background (``got 748d748b, expected ff0164c8``). Tile mutant 23
+  (bit 34 of lane 1's blue sum stuck at 1 in the lane select) fails with
+  ``got ff1164c8, expected ff0164c8``.
+
+The four were repeated on the sign-off's mutant benches of clean sign-off
+run 1 rebuilt with this testbench, one run each with the mutant switched
+on. Without a mutant every run passed, and the new edge run changed the
+verdict of none of the 92 mutants that it had caught before. The edge run
+takes 4.6 s in Verilator, up from 2.7 s, and 3.8 to 7.4 s of CPU in the
+mutant check's build, against its limit of 28 s a run.
+
+Clock gates
+~~~~~~~~~~~
+
+The specification (Idle power) bounds how many cycles each gate that idle
+power rests on may stay open in an idle window and how soon it must open for
+the next screen tile. The sign-off bench can't see the gates, so an always
+open root gate survives there (mutant 99 at both levels). ``make
+gate-check`` builds the same testbench in Verilator with
+``tb/rast_gate_monitor.sv``, which binds an edge counter into every ICG cell
+of the kit and names the twelve gates by their instance paths, and runs the
+twelve runs with ``+gate_check``. Each run fails when a gate passes an edge
+after its bound in an idle window, when a gate does not open within its
+bound for the first tile after a window, or when any of the twelve gates is
+not found. The chunks run ends with 40 idle cycles and one more list, so
+that the opening is checked.
+
+@@GATES@@
+
+``make gate-check-fault`` builds the check on a copy of the tile whose root
+gate is always enabled (``tests/cases/tile_gate_open.patch``) and passes only
+when the workload fails on that gate::
+
+@@GATEFAULT@@
+
+With the monitors in the bench, mutant 99 of the tile and of the top failed
+11 of the 12 runs on the mutant benches of clean sign-off run 1 (``clock
+gate u_tile_w3.u_clock_gate open 7 cycles into an idle window, bound 6``).
+Only the config run passed, since it ends with a commit pending and so has
+no idle window. In the four-state simulator the entry gate passed one edge
+more after a core reset (5 against the bound of 4) in the reset_core run,
+with the latch model of the kit's cell library. The check therefore runs in
+two states, as the sign-off bench does.
+
+Kept proofs
+~~~~~~~~~~~
+
+Two top mutants change nothing that the interface defines. ``make
+mutant-proofs`` makes each changed copy from a patch in ``tests/cases/``,
+proves it, and checks that a planted fault fails the same proof.
+
+* Mutant 101 takes the reset away from the swap stage of a tile. The stage
+  shifts in ``front_valid``, which the reset clears in its first cycle, so
+  the stage is empty after eight reset cycles from any state. While the
+  reset lasts, the lanes' clear is held and the drain-set write is reset, so
+  the stage drives nothing else, and after a reset of the specified length
+  the tile is as without the change. A bounded proof to depth 24 in
+  SymbiYosys, with every register free at the start, shows both on the
+  changed copy (``tests/cases/rast_tile_swap_props.sv``). With seven reset
+  cycles the same proof fails, as it must. The equivalence tool gave no
+  answer on the whole tile within 900 s (tools/README.rst).
+* Mutant 110 makes the packing register of ``rast_pixel_out`` load in every
+  cycle. The extra load writes only the slot that the next valid pixel
+  overwrites before the beat is pushed, so only ``pix_data`` while
+  ``pix_valid`` is low changes, which the interface leaves undefined. A
+  wrapper reads ``pix_data``, ``pix_first``, ``pix_last`` and ``pix_tile``
+  as 0 while ``pix_valid`` is low (``tests/cases/rast_pixel_out_defined.sv``),
+  and the changed copy is proved equivalent to the RTL behind it after a
+  reset. Without the wrapper the proof finds the difference at ``pix_data[0]``,
+  and a copy that loads the previous slot fails it.
+
+@@PROOFS@@
+
+The earlier draw's survivors 98, 100, 106 and 109 are changes of the same
+kind: 98 is the always-open root gate that the gate check now catches, 100
+is the swap stage without its reset, 106 a load of the term buffer that the
+feeder's beat order makes harmless, and 109 the packing load of mutant 110.
 
 Idle power
 ----------
