@@ -150,9 +150,9 @@ edge           a weight table with slopes of both signs, empty      colour of 96
                saturating splats, depth at every exponent, stray    pixel, dropped
                records and ``splat_first`` inside a tile, 96        records
                opaque full-weight splats of (200, 100, 50), 4,200
-               full-weight splats, huge, tiny and elongated splats,
-               then three tiles at rounding and weight-sum edges
-               (see Mutants)
+               full-weight splats, huge, tiny and elongated
+               splats, then three tiles at rounding and
+               weight-sum edges (see Mutants)
 backpressure   three 1,024-splat lists and two of 200 with          input held, no beat  R1
                ``pix_ready`` held low for 15,000 cycles, then 12    while held low
                lists behind long random stalls
@@ -436,11 +436,24 @@ the ports, so a mutant whose only effect is inside the block, or on power,
 survives there. Each survivor is answered by a test of the project's own or
 by a proof that is kept in the repository and run from make.
 
-==========  ======  =================================================  ====================================
-Level       Mutant  Change                                             Answered by
-==========  ======  =================================================  ====================================
-@@SURVIVORS@@
-==========  ======  =================================================  ====================================
+The table lists the survivors of clean sign-off run 2 (commit 0c91213).
+The tile's check caught 30 of 30 mutants of the first draw and 19 of 20 of
+the control draw, the top's 30 of 30 and 17 of 20, with one more control
+mutant (107) proved equivalent by the check itself.
+
+=============  ======  ==================================================  ===================================
+Level          Mutant  Change                                              Answered by
+=============  ======  ==================================================  ===================================
+``rast_tile``  99      root gate enable ``reset_trail`` inverted           ``make gate-check`` (Clock gates)
+                        (``rast_tile.sv`` line 70), so the gate stays
+                        open outside the reset's last cycle
+``rast_top``   99      ``clock_request || reset`` stuck at 1 in the root   ``make gate-check`` (Clock gates)
+                        gate of ``u_tile_w3`` (always open)
+``rast_top``   101     ``swap_stage`` of ``u_tile_e2`` without its reset   proof in ``make mutant-proofs``
+                        (``rast_tile.sv`` line 189)                         (Kept proofs)
+``rast_top``   110     packing register of ``u_back.u_pixel_out`` loads    proof in ``make mutant-proofs``
+                        in every cycle (``rast_pixel_out.sv`` line 48)      (Kept proofs)
+=============  ======  ==================================================  ===================================
 
 Before the directed tiles and the gate check, clean sign-off run 1 left
 three survivors in the tile (23, 24, 99) and five in the top (21, 25, 99,
@@ -501,13 +514,32 @@ bound for the first tile after a window, or when any of the twelve gates is
 not found. The chunks run ends with 40 idle cycles and one more list, so
 that the opening is checked.
 
-@@GATES@@
+In clean sign-off run 2 all twelve runs passed ``make gate-check`` (9 min
+29 s with the build). The latest edge seen in an idle window and the
+latest opening, in cycles against the bounds of the specification:
+
+==================  ===================  ====================  ==========================
+Gates               Closed after         Opened within         Runs that reach it
+==================  ===================  ====================  ==========================
+Tile root gates     6 (bound 6)          7 (bound 7)           reset_core, chunks
+Term entry          4 (bound 4)          5 (bound 5)           reset_core, chunks
+Feeders             5 (bound 5)          2 (bound 2)           reset_core, chunks
+Resolve             5 (bound 5)          299, before the       reset_core, chunks
+                                         first beat
+Register block      5 (bound 5)          1 (bound 1)           reset_core, chunks
+==================  ===================  ====================  ==========================
+
+After the last pixel beat only resolve and the register block pass one
+more edge. The other gates are closed by then, since the tiles stop 304
+cycles after the last splat left the feeders. Every run but config has at
+least one idle window, and config ends with a commit pending.
 
 ``make gate-check-fault`` builds the check on a copy of the tile whose root
 gate is always enabled (``tests/cases/tile_gate_open.patch``) and passes only
 when the workload fails on that gate::
 
-@@GATEFAULT@@
+  ERROR at 12887.820 ns (workload, seed 1): clock gate u_tile_w0.u_clock_gate open 7 cycles into an idle window, bound 6
+  PASS gate-check-fault: the workload fails on the open tile gate
 
 With the monitors in the bench, mutant 99 of the tile and of the top failed
 11 of the 12 runs on the mutant benches of clean sign-off run 1 (``clock
@@ -515,8 +547,8 @@ gate u_tile_w3.u_clock_gate open 7 cycles into an idle window, bound 6``).
 Only the config run passed, since it ends with a commit pending and so has
 no idle window. In the four-state simulator the entry gate passed one edge
 more after a core reset (5 against the bound of 4) in the reset_core run,
-with the latch model of the kit's cell library. The check therefore runs in
-two states, as the sign-off bench does.
+with the latch model of the kit's cell library. That was not traced
+further, and the check runs in two states, as the sign-off bench does.
 
 Kept proofs
 ~~~~~~~~~~~
@@ -545,7 +577,12 @@ proves it, and checks that a planted fault fails the same proof.
   reset. Without the wrapper the proof finds the difference at ``pix_data[0]``,
   and a copy that loads the previous slot fails it.
 
-@@PROOFS@@
+In clean sign-off run 2 ``make mutant-proofs`` printed::
+
+  PASS mutant_110 in 48 s: equiv rast_pixel_out_defined synth.v: equivalent to the RTL in 46 s
+  PASS mutant_110_fault in 7 s: equiv rast_pixel_out_defined synth.v: the planted fault is found in 5 s
+  PASS mutant_101 in 27 s: formal mutant_101: every assertion holds to depth 24 in 27 s
+  PASS mutant_101_short in 25 s: formal mutant_101_short: the assertion fails as it must in 25 s (...)
 
 The earlier draw's survivors 98, 100, 106 and 109 are changes of the same
 kind: 98 is the always-open root gate that the gate check now catches, 100

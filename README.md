@@ -14,33 +14,39 @@ The design is described in `doc/`: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the implementation plan (`doc/plan.rst`),
 the integration notes (`doc/integration.rst`), the design review
 (`doc/design_review.rst`), the test plan (`doc/verification.rst`) and the
-release note (`doc/release_1.0.rst`). The routed tile is pictured in
+release notes (`doc/release_1.0.1.rst`, `doc/release_1.0.rst`). The routed tile is pictured in
 `doc/images/rast_tile_routed.png`.
 
 ## Status
 
-Release 1.0 is signed off. It is built from commit 07ce66f, whose
+Release 1.0.1 is signed off. It is built from commit 0c91213, whose
 `make signoff` from a clean checkout with an empty `build/` rebuilt both
-levels from RTL to GDS and ended in SIGNOFF PASS at both, under the release
-bars (`signoff run --release`), with every own check passing
-(`runs/signoff_clean_1.rst`). Its last step, the hand-off set, stopped on
-the project's check of the top's timing model, whose bound was too tight
-for `scan_en`. With that check fixed (b1b2f6c), `make handoff` on the same
-build passed. Later commits change only documents, records, that check
-and the CI's thread count. Nothing is open: `signoff/pending` is empty.
+levels from RTL to GDS, ended in SIGNOFF PASS at both under the release
+bars (`signoff run --release`), passed every own check and built and
+checked the hand-off set, in 2 h 57 min (`runs/signoff_clean_2.rst`). It
+changes no RTL, constraint or stage of the flow, and its layouts equal
+those of release 1.0. The release note (`doc/release_1.0.1.rst`) lists
+what changed. Nothing is open: `signoff/pending` is empty.
+
+A clean `make signoff` of release 1.0 could stop at the top's equivalence
+check. The stage files that guide that proof named the tile without
+defining it, so the proof searched without them, passed in 438 s in one
+run and gave no answer within its 1,800 s budget in a later run of the same
+commit. Release 1.0's sign-off verdicts do not depend on it. The stages are
+now read, and the proof takes 35 to 39 s (`runs/equiv_top_1.rst`).
 
 The RTL is frozen at `LANES = 8` (last RTL change 728bae7). Die outlines at
 the freeze, now goals of the locked limits: `rast_tile` 179.280 x 89.640 um
 (16,070.7 um2), `rast_top` 372.816 x 504.630 um (188,134.1 um2).
 
 `make handoff` gathers the hand-off set of both levels in `build/handoff`
-(integration notes, Hand-off views). On the build of the clean sign-off
-run, a plain timing session on that set alone reads every port slack of
-the top within 0.001 ps of sign-off's, in both modes at SS and FF, and the
-set's eight checks pass (`runs/handoff_2.rst`).
+(integration notes, Hand-off views). On the build of clean sign-off run 2,
+a plain timing session on that set alone reads every port slack of the top
+within 0.001 ps of sign-off's, in both modes at SS and FF, and the set's
+eight checks pass (`runs/signoff_clean_2.rst`).
 
-Every figure in the table comes from the clean sign-off run 1 on commit
-07ce66f: the tile's and the top's sign-off reports, the flow's final
+Every figure in the table comes from clean sign-off run 2 on commit
+0c91213: the tile's and the top's sign-off reports, the flow's final
 reports, and the own checks of the same build.
 
 | Target | Limit | Measured | Source |
@@ -55,7 +61,7 @@ reports, and the own checks of the same build.
 | Router violations, DRC | 0 | 0 at both levels; sign-off routing, DRC and LVS pass at both | both sign-offs |
 | Throughput | 4.0 cycles per splat | 4.000 | both sign-offs, bench |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | both sign-offs |
-| Mutants | 85% of 30, 70% of 20 | tile 93.3% and 95.0%, top 93.3% and 85.0% | both sign-offs |
+| Mutants | 85% of 30, 70% of 20 | tile 100% and 95.0%, top 100% and 85.0%; each survivor caught by `make gate-check` or proved by `make mutant-proofs` | both sign-offs, test plan |
 | core_clk insertion, top and tiles | 650 ps | 469.6 ps SS, 316.6 ps FF, both modes | `make flat-timing` |
 | core_clk skew, top and tiles | 120 ps | 70.2 ps SS, 55.8 ps FF, both modes | `make flat-timing` |
 | Neighbouring tiles, tile 0 against boundary | 30 ps | 13.0 and 16.4 ps at SS, 10.1 and 12.8 ps at FF, at most | `make flat-timing` |
@@ -65,7 +71,8 @@ reports, and the own checks of the same build.
 | Tile utilization | 68% | 69.12% at placement | `make layout-checks` |
 | Channels | 10 um or less | 5.40 um rows, 9.96 um columns | `make layout-checks` |
 | Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift` |
-| Equivalence with RTL | proved | both final netlists, scan_en held at 0 | `make equiv` |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 39 s with its stages read; a swapped gate is found | `make equiv equiv-fault` |
+| Idle clock gates | closed within the specification's bounds | every gate within its bound in 12 of 12 runs | `make gate-check` |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` |
 | Idle power | 15% of full load | 1.08% (6.536 mW against 605.081 mW of standard cells at TT, workload windows) | `make idle-power` (idle power run 4) |
@@ -91,6 +98,9 @@ tool runs each step. `build/` may be a link to a folder outside the checkout.
     make finish gds views LEVEL=rast_tile   # tile from RTL to GDS and views
     make finish gds LEVEL=rast_top          # top on the tile's views
     make equiv LEVEL=rast_top EQUIV_STAGE=6_final
+    make equiv-fault LEVEL=rast_top EQUIV_STAGE=6_final   # the same proof must fail on a swapped gate
+    make gate-check gate-check-fault        # clock-gate bounds in every testbench run
+    make mutant-proofs                      # proofs for the mutants that no port can show
     make scan-shift LEVEL=rast_top SCAN_STAGE=6_final
     make layout-checks flat-timing idle-power xcheck bench4 reset-start
     make handoff                            # hand-off set in build/handoff, from the finished layouts
