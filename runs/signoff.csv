@@ -4,33 +4,33 @@ rast_tile,bench_idle_end_ns,14677.3
 rast_tile,bench_idle_start_ns,13297.3
 rast_tile,bench_load_end_ns,12708.8
 rast_tile,bench_load_start_ns,3095.68
-rast_tile,cell_area_um2,11197.9
+rast_tile,cell_area_um2,11202.8
 rast_tile,core_area_um2,15494.5
 rast_tile,die_area_um2,16070.7
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,2
-rast_tile,hold_slack_ns,0.004711
+rast_tile,hold_slack_ns,0.004671
 rast_tile,period_ns,0.69
-rast_tile,power_mw,42.3116
-rast_tile,setup_slack_ns,0.022646
+rast_tile,power_mw,42.2851
+rast_tile,setup_slack_ns,0.018642
 rast_tile,synth_cells,63522
 rast_tile,timed_endpoints,58902
-rast_tile,wire_length_um,491036
+rast_tile,wire_length_um,491236
 rast_top,bench_cycles_per_splat,4
 rast_top,bench_idle_end_ns,14677.3
 rast_top,bench_idle_start_ns,13297.3
 rast_top,bench_load_end_ns,12708.8
 rast_top,bench_load_start_ns,3095.68
-rast_top,cell_area_um2,12907.6
+rast_top,cell_area_um2,12909
 rast_top,core_area_um2,184362
 rast_top,die_area_um2,188134
 rast_top,excepted_endpoints,1772
 rast_top,exceptions,18
-rast_top,hold_slack_ns,0.006124
+rast_top,hold_slack_ns,0.004908
 rast_top,max_delays_ns,15.69
 rast_top,period_ns,0.69
-rast_top,power_mw,418.487
-rast_top,setup_slack_ns,0.01925
-rast_top,synth_cells,66861
+rast_top,power_mw,418.463
+rast_top,setup_slack_ns,0.022814
+rast_top,synth_cells,66493
 rast_top,timed_endpoints,56192
-rast_top,wire_length_um,727481
+rast_top,wire_length_um,736966

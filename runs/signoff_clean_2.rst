@@ -34,7 +34,7 @@ Both levels pass under the release bars (``signoff run --release``)::
 
 The record check held all 19 and 20 main figures within 2% of
 ``runs/signoff.csv``, which still held the figures of the sign-off runs 2.
-Record run 3 then renewed the file from this build (below).
+Sign-off record run 3 then renewed the file from this build.
 
 Worst slack
 -----------
@@ -103,7 +103,7 @@ Hand-off set                    26 min 44 s   PASS, 24 files, 8 of 8 checks, com
 
 The top's proof ran twice more on this build while the top's sign-off ran,
 in 36 s and 35 s (equivalence run 1). From 15:15 the tile's record run
-(below) ran beside the top's sign-off, the last own checks and the
+(sign-off record run 3) ran beside the top's sign-off, the last own checks and the
 hand-off set, so their times include its load. The run took 28 min longer
 than clean sign-off run 1, mostly in the own checks: the two clock-gate
 builds (18 min) and the flat timing and idle power under the load of both
