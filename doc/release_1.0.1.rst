@@ -39,7 +39,7 @@ What changed since 1.0
   without its reset, and the pixel packing load in every cycle), and that a
   planted fault fails each proof.
 * ``make signoff`` and CI run the new checks, and ``runs/signoff.csv`` holds
-  the figures of this build (record run 3).
+  the figures of this build (sign-off record run 3).
 
 Contents
 --------
