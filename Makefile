@@ -20,7 +20,7 @@ SDC ?= constraints/$(LEVEL).func.sdc
 STAMPS := $(BUILD)/stamps
 
 # Files that every router stage reads
-COMMON := flow/common.tcl flow/platform.tcl $(SDC) tools/flow.mk
+COMMON := flow/common.tcl flow/platform.tcl $(SDC) tools/flow.mk $(wildcard tools/hooks/repair.tcl)
 ifeq ($(LEVEL),rast_top)
 COMMON += build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_ss.lib
 endif

@@ -44,6 +44,9 @@ if {$input eq "netlist"} {
 }
 
 read_sdc $sdc_file
+if {[file exists tools/hooks/repair.tcl]} {
+  source tools/hooks/repair.tcl
+}
 
 # Wire values; the clock tree is estimated on M5 where it will run
 source $platform_dir/setRC.tcl
