@@ -4,6 +4,7 @@ source flow/common.tcl
 
 # Density, layers, chains and guides of the level
 set global_placement_args {}
+set timing_placement_args {}
 source flow/$level/place.tcl
 
 global_placement -density $place_density {*}$global_placement_args
@@ -13,7 +14,7 @@ if {[info exists scan_chain_count]} {
 } elseif {[file exists flow/$level/scan_stitch.tcl]} {
   source flow/$level/scan_stitch.tcl
 }
-global_placement -density $place_density -incremental -timing_driven
+global_placement -density $place_density -incremental -timing_driven {*}$timing_placement_args
 
 # Cells that the level fixed through global placement are legalized with
 # the rest from here on
