@@ -74,7 +74,7 @@ $(STAMPS)/synth: FORCE
 
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/synth.v $(COMMON) flow/floorplan.tcl \
-	  flow/scan_swap.tcl $(wildcard flow/$(LEVEL)/floorplan.tcl)
+	  flow/scan_swap.tcl flow/tile_pitch.tcl $(wildcard flow/$(LEVEL)/floorplan.tcl)
 
 $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl \

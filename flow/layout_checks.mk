@@ -1,5 +1,5 @@
 # Layout figures that sign-off does not measure: make check-slvt|check-hold-buffers LEVEL=...,
-# make check-utilization|check-channels, make layout-checks for all of them
+# make check-utilization|check-channels|tile-pitch, make layout-checks for all of them
 
 LAYOUT_STAGE ?= 6_final
 TILE_BUILD ?= build/rast_tile
@@ -26,7 +26,13 @@ TOP_LEFS := $(TILE_LEFS) $(LEF_DIR)/fakeram_256x128.lef $(TILE_LEF)
         check-slvt-rast_tile check-slvt-rast_top check-hold-buffers-rast_tile check-hold-buffers-rast_top
 
 layout-checks: check-slvt-rast_tile check-slvt-rast_top check-hold-buffers-rast_tile \
-  check-hold-buffers-rast_top check-utilization check-channels
+  check-hold-buffers-rast_top check-utilization check-channels tile-pitch
+
+# The guard of the tile height that both floorplans use, on heights that
+# the top must refuse and on ones that it takes
+.PHONY: tile-pitch
+tile-pitch:
+	tclsh tests/cases/tile_pitch_cases.tcl
 
 check-slvt: check-slvt-$(LEVEL)
 check-hold-buffers: check-hold-buffers-$(LEVEL)

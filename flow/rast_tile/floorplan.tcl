@@ -25,14 +25,31 @@ set core_area [expr {$cell_area / $utilization}]
 set core_height [expr {(-$margin + sqrt($margin * $margin + 2.0 * $core_area)) / 2.0}]
 set rows [expr {2 * int(round($core_height / (2 * $row_height)))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]
+
+# The top stacks four tiles on a pitch of 8.64 um steps, so the height also
+# has to leave a usable channel and keep M4 and M6 tracks off the edges.
+# Rows step up, two at a time, to the next height that does.
+source flow/tile_pitch.tcl
+set edge_tracks [platform_tracks $platform_dir/openRoad/make_tracks.tcl]
+set fitted_rows $rows
+while {[set problem [tile_height_problem $die_height $edge_tracks]] ne ""} {
+  puts [format "floorplan: %d rows (%.2f um) rejected, %s" $rows $die_height $problem]
+  incr rows 2
+  set die_height [expr {$rows * $row_height + 2 * $margin}]
+  if {$rows > $fitted_rows + 40} {
+    error "floorplan: no tile height within 40 rows above $fitted_rows suits the top"
+  }
+}
+puts "floorplan: [tile_pitch_report $die_height $edge_tracks]"
 set die_width [expr {2 * $die_height}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, die %.2f x %.2f um, %d rows" \
-  $cell_area $die_width $die_height $rows]
+puts [format "floorplan: cells %.1f um2, die %.2f x %.2f um, %d rows, %.1f%% of the core" \
+  $cell_area $die_width $die_height $rows \
+  [expr {100.0 * $cell_area / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]]
 
 # Pins on M5, four tracks apart
 set pin_pitch 0.192

@@ -57,22 +57,23 @@ set column_step 0.432
 # and M5 tracks all start, so that flush macros have their pins on track.
 set margin 2.16
 
-# Tile rows repeat on 8.64 um, the common step of the rows and of the M2, M4
-# and M6 tracks, and start at 1.35 um into that step, where tile 0 stood in
-# top route run 6. Its edges routed clean, while tile 2's edge, at another
-# phase, had an M6 track 2 nm clear of it and an M4 track 6 nm inside, which
-# left 38 spacing violations at its pins. The channel is what remains of
-# the step above the tile, 5.4 um for this tile.
-set track_period 8.64
-set tile_phase 1.35
-set tile_pitch [snap_down [expr {$tile_height + 10}] $track_period]
+# Tile rows on the pitch of the tile height. A height that leaves no room in
+# the channel, or a track just outside a tile edge, stops the floorplan.
+source flow/tile_pitch.tcl
+set edge_tracks [platform_tracks $platform_dir/openRoad/make_tracks.tcl]
+set problem [tile_height_problem $tile_height $edge_tracks]
+puts "rast_top floorplan: [tile_pitch_report $tile_height $edge_tracks]"
+if {$problem ne ""} {
+  error "rast_top floorplan: the tile height of $tile_height um does not fit the tile rows: $problem"
+}
+set tile_pitch [tile_row_pitch $tile_height]
 set channel [expr {$tile_pitch - $tile_height}]
 set north_band [snap 5.4 $row_height]
 # Each SRAM pair faces across a pin channel. At 20 um, global routing kept
 # 74 edges over capacity at the foot of a list buffer channel (top route
 # run 5), where about 560 pins and their hold buffers leave northwards.
 set pin_channel [snap 30 $column_step]
-set halo 2.0
+set halo $tile_halo
 
 # Strip height
 # At least 120 um, and tall enough that the cells of the netlist fill no more
@@ -156,6 +157,25 @@ foreach inst [$block getInsts] {
 # Row pieces under 14 um, as in the channel between the columns, are dropped
 # because the tap cells leave them without a tap.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# Rows and scan_out pin room left in each channel between tile rows
+for {set position 1} {$position < 4} {incr position} {
+  set channel_bottom [expr {round(($tiles_bottom + $position * $tile_pitch - $channel) * $dbu)}]
+  set channel_top [expr {round(($tiles_bottom + $position * $tile_pitch) * $dbu)}]
+  set row_levels {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
+      lappend row_levels [$box yMin]
+    }
+  }
+  set channel_rows [llength [lsort -unique $row_levels]]
+  puts [format "rast_top floorplan: channel %d, %.2f um, %d rows, scan_out pin gap %.2f um" \
+    $position $channel $channel_rows [expr {$channel - 2 * $halo}]]
+  if {$channel_rows == 0 || $channel - 2 * $halo < $scan_pin_gap - 1e-6} {
+    error "rast_top floorplan: channel $position has no room for rows and the scan_out pins"
+  }
+}
 
 # Pins
 # Splat input on the west edge and pixel output on the east edge, both above
