@@ -86,3 +86,30 @@ R3    medium    Port budgets have no stated clock reference,     Port budgets co
                 window, so a neighbour clocked at the pin        specification says so, and the measured          arrival, and the insertion
                 fails in silicon.                                insertion delay goes to chip integration.        delay in the hand-off notes
 ====  ========  ===============================================  ===============================================  ==============================
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, which recovers area and power and fits both
+outlines to what remains, was reviewed from the requirements, the plan and
+the 1.0 project before any 1.1 work.
+
+====  ========  ===============================================  ===============================================  ==============================
+ID    Severity  Failing case                                     Fix                                              Test or run
+====  ========  ===============================================  ===============================================  ==============================
+DR11  high      A tile 10% smaller at 68% is 84.78 um tall. The  Only tile heights that leave a channel of 4.77   ``make tile-pitch`` (84.78 um
+                top's tile pitch (height plus 10 um, rounded     to 10 um are taken, and the tile's rows step up  refused), and the channel,
+                down to 8.64 um) falls to 86.40 um, which        to the next one. The top floorplan stops with    rows and pin gap in the top
+                leaves a 1.62 um channel with no row and the     an error when the channel has no room for rows   floorplan log
+                scan_out pin gaps reversed.                      and the scan_out pins.
+DR12  medium    Tile 0 starts 1.35 um into the 8.64 um step, so  Heights that put an M4 or M6 track within 10 nm  ``make tile-pitch`` (85.32 and
+                the north edge's phase moves with the height.    outside a tile edge are refused by both          86.40 um refused), the phase
+                At 85.32 um an M6 track runs 2 nm outside all    floorplans, and the top floorplan reports both   report in the top floorplan
+                eight north edges, the case that left 40         edges' phase.                                    log, and zero router
+                spacing violations in top route run 6.                                                            violations on the 1.1 top
+DR13  medium    ``make signoff`` runs with the release bars,     The 1.1 layouts are signed off with record runs  Record runs of both 1.1
+                which hold the main figures within 2% of the     first and the new figures committed, and then    layouts in ``runs/``, then the
+                committed sign-off figures (1.0.1's). Cutting    the clean ``make signoff`` runs. The run table   clean sign-off run of 1.1
+                cells, die or power by more than that fails the  compares 1.1 with 1.0.
+                release run, and it cannot record new figures.
+====  ========  ===============================================  ===============================================  ==============================
