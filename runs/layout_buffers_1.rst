@@ -172,25 +172,33 @@ placement::
         openroad -exit -no_splash -threads 1 scripts/limit_check.tcl
 
 ``report_check_types -max_slew -max_capacitance -max_fanout -violators``
-gave an empty report, so no pin breaks a limit. The worst slew is 243.6 ps
-against 320 ps (``scan_lockup_17/D``), and the worst capacitance is 9.0 fF
-against 23.0 fF. We traced each of the 16,808 buffers back to its original
-driver in that layout. None of those nets breaks a limit, and the tightest
-keeps about half of its limit in hand:
+gave an empty report on those wires, so no pin breaks a limit. The worst
+slew is 243.6 ps against 320 ps (``scan_lockup_17/D``), and the worst
+capacitance is 9.0 fF against 23.0 fF. We then ran it again with
+``GLOBAL_ROUTE=1``, which routes the layout globally in OpenROAD first
+(``-allow_congestion``, without the flow's layer adjustments). Then 88 pins
+break the slew limit, up to 1,125 ps. Most of them are clock tree inputs,
+lockup latches and the long nets to the tiles, which the route-stage repair
+does not buffer anyway. For each of the 16,808 buffers we went back to the
+nearest driver that the clock tree layout already had, and looked that net
+up in both reports:
 
-==============================================  ===================
-Route-stage load slew buffers, by driver's net  Buffers
-==============================================  ===================
-net over a slew or capacitance limit            0
-net among the 3,000 worst pins, 45% or more     2,290
-of the limit in hand
-all others                                      14,518
-==============================================  ===================
+====================================  ==================  ==================
+Driver's net in the clock tree        Placement wires     Global route wires
+layout
+====================================  ==================  ==================
+over a slew or capacitance limit      0                   29
+less than 30% of the limit in hand    0                   20
+among the 3,000 worst pins, 30% or    2,543               2,595
+more in hand
+all others                            14,265              14,164
+====================================  ==================  ==================
 
-The sign-off slew and capacitance checks of release 1.0.1 passed with these
-buffers in place. From this we cannot say whether they pass without them,
-because routed wires are longer than the estimate. The router itself counted
-a single slew violation on its global routes before the repair.
+At most 29 of the 16,808 buffers (0.2%) mend a kit limit. The router
+itself counted a single slew violation on its own global routes before the
+repair, and sign-off's slew and capacitance checks passed with the buffers
+in place. OpenROAD's global route is not the router's, and its clock nets
+come out far slower, so the right-hand column is an upper bound.
 
 Classes that answer no limit
 ----------------------------
@@ -198,9 +206,9 @@ Classes that answer no limit
 These classes answer no limit of the kit (Liberty max_transition 320 ps,
 max_capacitance by cell) and no limit of the SDC or the requirements:
 
-* the top's 16,808 route-stage load slew buffers (except the few nets behind
-  the one slew violation), since the noise cure answers no check that
-  sign-off makes;
+* the top's 16,808 route-stage load slew buffers, apart from at most 29 on
+  nets that break a limit on OpenROAD's global routes, since the noise cure
+  answers no check that sign-off makes;
 * the 769 max length buffers, since the flow sets no wire length;
 * the tile's 2 placement-stage load slew buffers, and those of the top's 77
   that keep the router's own reserve rather than mend one of its 15 slew
@@ -216,9 +224,10 @@ targets.
 Open
 ----
 
-* The OpenROAD check with global route wires (``GLOBAL_ROUTE=1``) was
-  started on the same layout, and its result is not in this draft.
-* The nets behind the router's single slew violation were not identified.
+* The nets behind the router's single slew violation were not identified,
+  and OpenROAD's global route disagrees with the router's (88 pins against
+  one net). Reading the router's own global routes into OpenROAD would
+  settle which of the 29 buffers are needed.
 * We did not measure whether the placement repair's rebuffer trees answer a
   real limit.
 * Nothing here has been rebuilt. Turning the noise cure off at the top's
