@@ -70,6 +70,14 @@ $(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top
   grep -q '^BENCH PASS' $(1) && test $$status -eq 0
 endef
 
+# run_bench_exit LOG FILES PLUSARGS: one run of the top testbench in four
+# states, judged by the caller from the log and the exit code in LOG.exit
+define run_bench_exit
+mkdir -p $(dir $(1))
+rm -f $(1).exit
+$(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top rast_tb $(2) $(3) > $(1) 2>&1; echo $$? > $(1).exit
+endef
+
 # Inputs of the equivalence checks, so that a changed script or job file
 # redoes what depends on it
 EQUIV_INPUTS := tools/synth.tcl $(wildcard tools/eqcheck/*)
