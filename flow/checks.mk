@@ -1,4 +1,4 @@
-# Checks of the netlists and the RTL: make equiv|equiv-fault|scan-shift LEVEL=..., make xcheck|bench4|gate-check|reset-start
+# Checks of the netlists and the RTL: make equiv|equiv-fault|scan-shift LEVEL=..., make xcheck|bench4|gate-check|gate-check4|reset-start
 
 CHECKS := build/checks/$(LEVEL)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -123,6 +123,36 @@ gate-check-fault: $(GATE_FAULT_OUT)/rtl/rast_tile.sv
 	fi; \
 	grep -q 'BENCH FAIL' $(GATE_FAULT_OUT)/workload.log && grep -m1 -h 'clock gate' $(GATE_FAULT_OUT)/workload.log \
 	  && echo "PASS gate-check-fault: the workload fails on the open tile gate"
+
+# The clock-gate check in four states, with the same runs, monitors and
+# file list as gate-check. Each run must end in BENCH PASS with a zero exit.
+# GATE4_EXPECTED may name a file of runs that must instead end in exactly
+# the error line given there, which keeps a known difference checked.
+GATE4_TESTS ?= $(GATE_TESTS)
+GATE4_RTL ?= $(RTL_FILES_rast_top)
+GATE4_OUT ?= build/checks/gate_check4
+GATE4_EXPECTED ?=
+GATE4_FILES = $(GATE4_RTL) tb/models/fakeram_256x128.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  model/rast_model.sv tb/rast_gate_pkg.sv tb/rast_gate_monitor.sv tb/rast_tb.sv
+
+.PHONY: gate-check4 gate-check4-fault
+gate-check4: $(addprefix gate-check4-run-,$(GATE4_TESTS))
+	@scripts/bench_verdict.sh gate-check4 $(GATE4_OUT) "$(GATE4_EXPECTED)" $(GATE4_TESTS)
+
+gate-check4-run-%:
+	$(call run_bench_exit,$(GATE4_OUT)/$*.log,$(GATE4_FILES),+test=$* +seed=1 +period_ns=0.69 +gate_check)
+
+# The tile root gate that never closes must fail the workload in four states too
+GATE4_FAULT_OUT := build/checks/gate4_fault
+
+gate-check4-fault: $(GATE_FAULT_OUT)/rtl/rast_tile.sv
+	@mkdir -p $(GATE4_FAULT_OUT)
+	@if $(MAKE) --no-print-directory gate-check4 GATE4_TESTS=workload GATE4_OUT=$(GATE4_FAULT_OUT) GATE4_EXPECTED= \
+	  GATE4_RTL="$(patsubst rtl/rast_tile.sv,$<,$(RTL_FILES_rast_top))" > $(GATE4_FAULT_OUT)/make.log 2>&1; then \
+	  echo "FAIL gate-check4-fault: the workload passed with a tile root gate that never closes"; exit 1; \
+	fi; \
+	grep -q 'BENCH FAIL' $(GATE4_FAULT_OUT)/workload.log && grep -m1 -h 'clock gate' $(GATE4_FAULT_OUT)/workload.log \
+	  && echo "PASS gate-check4-fault: the workload fails on the open tile gate"
 
 # First screen tile after a minimum core reset, in two states, with the
 # registers that have no reset started at zeros, ones and a pattern. The
