@@ -545,10 +545,61 @@ With the monitors in the bench, mutant 99 of the tile and of the top failed
 11 of the 12 runs on the mutant benches of clean sign-off run 1 (``clock
 gate u_tile_w3.u_clock_gate open 7 cycles into an idle window, bound 6``).
 Only the config run passed, since it ends with a commit pending and so has
-no idle window. In the four-state simulator the entry gate passed one edge
-more after a core reset (5 against the bound of 4) in the reset_core run,
-with the latch model of the kit's cell library. That was not traced
-further, and the check runs in two states, as the sign-off bench does.
+no idle window.
+
+Clock gates in four states
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-check4`` runs the same twelve runs with the same monitors in the
+four-state simulator, every register starting unknown, and passes only when
+each ends in ``BENCH PASS`` with a zero exit. Eleven do, with the same
+summary lines as in two states. The reset_core run stops at its first idle
+window after a core reset::
+
+  ERROR at 4010.970 ns (reset_core, seed 1): clock gate u_entry_clock_gate open 5 cycles into an idle window, bound 4
+
+This is no unknown value. The gate's enable (``tiles_clock_enable | gate_off
+| core_reset``) and its latch are known in every cycle of the window. The
+difference is in when the release is seen. The bench raises ``core_rst_n``
+with a nonblocking write in a task just after a rising edge, the reference
+edge of the specification. The four-state simulator takes the new value at
+the next edge, as the standard's scheduling requires, and Verilator takes it
+at the same edge, as it did with the start bench's records (Four-state runs
+and the reset start check). From the first sampling edge the release passes
+the two synchronizer flops and the three distribution stages, so
+``core_reset`` falls at the fifth edge after the reference edge. The entry
+gate's latch holds the enable of the low phase before that edge, so the gate
+passes it and closes after 5 cycles. In Verilator every event of the release
+comes one edge earlier.
+
+After each of the 71 core reset releases of reset_core (seed 1), every gate
+closed exactly one cycle later in four states:
+
+==================  ===========  =========  =====
+Gates               Four states  Verilator  Bound
+==================  ===========  =========  =====
+Tile root gates     7            6          6
+Term entry          5            4          4
+Feeders             6            5          5
+Resolve             6            5          5
+Register block      6            5          5
+==================  ===========  =========  =====
+
+The four-state count is the one that the reference edge of the
+specification implies, and the closing bounds fit the Verilator count. The
+opening bounds and the other runs are not affected. The closing bounds can
+hold in four states only when they rise by one cycle, to 7, 5, 6, 6 and 6,
+in the specification and the testbench together. A reset driven on the
+falling edge, as the start bench drives its records, would give the same
+count in both simulators. Until then
+``GATE4_EXPECTED=tests/cases/gate_check4_expected.txt`` keeps this one
+difference checked: the reset_core run must end in exactly that line, and
+any other end fails, as does a pass. The rest of the reset_core run, after
+4010.970 ns, is not checked in four states.
+
+``make gate-check4-fault`` runs the four-state check on the tile copy of
+``make gate-check-fault`` and passes only when the workload fails on the
+open gate, with the same line as in two states.
 
 Kept proofs
 ~~~~~~~~~~~

@@ -100,6 +100,7 @@ tool runs each step. `build/` may be a link to a folder outside the checkout.
     make equiv LEVEL=rast_top EQUIV_STAGE=6_final
     make equiv-fault LEVEL=rast_top EQUIV_STAGE=6_final   # the same proof must fail on a swapped gate
     make gate-check gate-check-fault        # clock-gate bounds in every testbench run
+    make gate-check4 gate-check4-fault      # the same in four states (reset_core differs, see the test plan)
     make mutant-proofs                      # proofs for the mutants that no port can show
     make scan-shift LEVEL=rast_top SCAN_STAGE=6_final
     make layout-checks flat-timing idle-power xcheck bench4 reset-start
