@@ -44,3 +44,4 @@ equiv_top_1,2026-12-25,rast_top,check,,,,,,,,0c91213,check,"top equivalence with
 mutants_1,2026-12-25,both,check,,,,,,,,0c91213,check,"clean sign-off run 2: tile 30/30 and 19/20, top 30/30 and 17/20 (+1 equivalent); survivors 99 (both levels) caught by make gate-check, 101 and 110 proved by make mutant-proofs"
 signoff_clean_2,2026-12-25,both,signoff,18.6,0.0,4.7,,0,11202.8,70340,0c91213,signoff,"release 1.0.1: make signoff from a clean checkout, release bars; SIGNOFF PASS rast_tile (28) and rast_top (30); every own check and the hand-off set pass; layouts equal clean sign-off run 1; 10,619 s"
 signoff_record_3,2026-12-25,both,signoff,,,,,,,,0c91213,record,"--record --only of the eight checks that give runs/signoff.csv, on the build of clean sign-off run 2; 11 of 35 figures changed"
+gate_check4_1,2026-12-25,rast_top,check,,,,,,,,36c618f,check,"clock-gate check in four states: 11 of 12 runs pass; reset_core stops at the entry gate, 5 cycles against the bound of 4, because the bench's reset release is seen one edge later than in Verilator (every gate closes one cycle later after a core reset); 12 of 12 with that line listed; fault run fails as it must"
