@@ -78,15 +78,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
-    set others {}
-    foreach iterm [$old_net getITerms] {
-      lappend others [$iterm getInst]
+  }
+
+  # The tie, and any buffer behind it, that drove the port now drives
+  # nothing, and goes. A buffer left behind keeps a net of the port's name,
+  # which the netlist then writes as a second driver of the port.
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 &&
+         [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      break
     }
-    if {[llength [$old_net getBTerms]] == 0 && [llength $others] == 1 &&
-        [string match TIE* [[[lindex $others 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $others 0]
-      odb::dbNet_destroy $old_net
+    set input_net NULL
+    if {[string match BUF* $master]} {
+      set input_net [[$driver findITerm A] getNet]
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
   }
   $scan_out connect $net
   lappend lengths [llength $order]
