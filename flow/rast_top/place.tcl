@@ -10,10 +10,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 
-# Timed placement leaves the netlist alone, as in the tile. The 7,875
-# buffers that it kept in clean sign-off run 2 came from its repair at a
-# rough placement, before the strip's cells had settled.
-set timing_placement_args {-keep_resize_below_overflow 0}
+# Timed placement keeps the buffers and sizes of its own repair here, unlike
+# in the tile. Without them the feeder's decode paths missed by 59 ps at
+# global route (top route run 13), behind a long select net.
 
 # Port buffers
 # Timing repair removed the buffers of two splat inputs on their late paths
