@@ -150,7 +150,30 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend targets [list $chain [$box xMin] [$box yMin]]
 }
 
-# The core_clk flops are cut into strips of equal count from west to east,
+# Each chain starts at the free core_clk flop nearest its scan_in pin. The
+# pins sit together on the south edge, up to 250 um from the strips of the
+# western chains, and a port path has only half the period in the
+# functional mode, while the hop from that flop to the chain's strip is a
+# path between flops with the whole period.
+set chain_heads [dict create]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set best 0
+  set best_distance {}
+  set index 0
+  foreach entry $core_flops {
+    set distance [expr {abs([lindex $entry 1] - [$pin_box xMin]) + abs([lindex $entry 2] - [$pin_box yMin])}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  dict set chain_heads $chain [lindex $core_flops $best 0]
+  set core_flops [lreplace $core_flops $best $best]
+}
+
+# The other core_clk flops are cut into strips of equal count from west to east,
 # and the chains take them in the order of their tile pins along x, so that
 # each chain runs north through its strip to its tile's pins.
 set strip_chains [lmap target [lsort -integer -index 1 [lsort -integer -index 2 $targets]] {lindex $target 0}]
@@ -177,7 +200,8 @@ for {set strip 0} {$strip < $core_chains} {incr strip} {
     lappend keyed [list [lindex $entry 0] $band [expr {$band % 2 ? -$x : $x}]]
   }
   set order [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
-  dict set orders [lindex $strip_chains $strip] [lmap entry $order {lindex $entry 0}]
+  set chain [lindex $strip_chains $strip]
+  dict set orders $chain [concat [list [dict get $chain_heads $chain]] [lmap entry $order {lindex $entry 0}]]
 }
 
 # The apb_clk chain from scan_in to scan_out, nearest flop next
@@ -321,7 +345,7 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
 
 set core_lengths [lrange $lengths 0 end-1]
 puts [format "rast_top scan_stitch: %d core_clk flops on %d chains of %d to %d, each into its tile's chain through a latch" \
-  $core_count $core_chains [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths]]
+  [expr {$core_count + $core_chains}] $core_chains [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths]]
 puts "rast_top scan_stitch: chain $apb_chain holds the [lindex $lengths end] apb_clk flops"
 puts "rast_top scan_stitch: $core_chains latches fixed under their tiles' scan inputs"
 puts "rast_top scan_stitch: top flops by chain [join $lengths {, }]"
