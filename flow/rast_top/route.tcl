@@ -26,6 +26,12 @@ set route_overflow_limit 6
 set global_route_args {-congestion_iterations 100}
 
 set hold_margin 5
-set route_setup_limit 25
+
+# Global routing read the worst path, a tile's scan_out through its hold
+# buffers to the die edge, 41 ps worse than extraction after detailed
+# routing (top route run 15: -38.5 ps at global route, +2.5 ps extracted,
+# +15.6 ps after the ECO stage), so detailed routing starts from a miss of
+# up to 40 ps.
+set route_setup_limit 40
 set route_hold_limit 2
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
