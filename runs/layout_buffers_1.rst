@@ -1,7 +1,7 @@
 Layout buffers 1: where the layout-added cells of release 1.0.1 come from
 =========================================================================
 
-Draft. The layouts of release 1.0.1 hold 7,198 layout-added cells in a tile
+The layouts of release 1.0.1 hold 7,198 layout-added cells in a tile
 and 28,978 in the top (implementation plan, Size). We sorted every one of them
 by class and by the net that it buffers, and matched each class to the router
 call that placed it and to the limit that call was answering. Most of the
@@ -221,6 +221,52 @@ shift hold between the top's chains and the tiles'. The clock buffers answer
 the tree's skew bound, which serves the requirements' skew and insertion
 targets.
 
+What release 1.1 changed
+------------------------
+
+Each class that answered no limit was taken out at its cause:
+
+* The router's crosstalk cures are turned off for every stage of both
+  levels. At the top this also ends the long-wire buffers, which the
+  repair placed under the same rules. The route-stage design repair of the
+  top then inserted 45 buffers in 37 nets (top route run 15) instead of
+  18,830 in 17,265.
+* Timed placement of the tile keeps no buffers of its own repair. The
+  design repair after legal placement now buffers the nets that break a
+  limit of the kit on the placed netlist, and found 311 slew and 11
+  capacitance violations there. At the top the same change made the feeder
+  decode paths miss by 59 ps at global route (top route run 13), so the
+  top keeps that repair.
+* The top's scan chains start at the flop nearest their ``scan_in`` pin,
+  and a long port net became a path between flops (top route run 14).
+
+The port buffers stay, for the reasons that the level settings give: the
+tile's outputs drive the hop wires and its timing views with one strong
+cell. Hold buffers rose at the top (3,469 against 2,296), because nets
+that were cut into short buffered pieces before are now single wires with
+less delay. They stay at 2.58% of the top's cell area.
+
+Final netlists of tile route run 10 and top route run 15:
+
+=====  ===========  =================  =================
+Level  Class        Release 1.0.1      Release 1.1
+=====  ===========  =================  =================
+tile   rebuffer     3,135 (261.0 um2)  1,253 (96.3 um2)
+tile   hold         2,614 (204.3)      2,409 (183.9)
+tile   load slew    2 (0.1)            1,050 (143.0)
+tile   clock        567 (130.2)        563 (129.1)
+tile   ports        880 (88.6)         880 (89.0)
+tile   all          7,198 (684.2)      6,155 (641.3)
+top    load slew    16,885 (1,435.0)   148 (12.8)
+top    max length   769 (127.4)        0
+top    rebuffer     7,875 (656.7)      4,781 (362.7)
+top    hold         2,296 (193.4)      3,469 (287.1)
+top    clock        707 (135.0)        495 (110.7)
+top    ports        382 (33.4)         382 (33.4)
+top    lockup       64 (14.0)          64 (14.0)
+top    all          28,978 (2,594.8)   9,339 (820.7)
+=====  ===========  =================  =================
+
 Open
 ----
 
@@ -230,6 +276,5 @@ Open
   settle which of the 29 buffers are needed.
 * We did not measure whether the placement repair's rebuffer trees answer a
   real limit.
-* Nothing here has been rebuilt. Turning the noise cure off at the top's
-  route stage is a change for a later run, and it would have to pass
-  sign-off again.
+* The placement repair of the top's rebuffer trees was kept as it is, and
+  which of its 4,781 cells answer a limit of the kit was not measured.
