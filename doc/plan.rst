@@ -84,79 +84,94 @@ Size
 
 The requirements estimated about 38,000 cells for a tile and 35,000 for the
 top's own logic, about 340,000 placed cells in all. The frozen RTL (728bae7,
-``LANES = 8``) comes to 658,357 placed cells in clean sign-off run 1, 1.94
-times that. Nothing was padded or cut to move the count.
+``LANES = 8``) comes to 584,763 placed cells in release 1.1, 1.72 times
+that. Nothing was padded or cut to move the count.
 
-=====================  ==========  ==========  ==========  ==========  ====================
-Level                  Estimate    Synthesis   Placement   Final       Run
-=====================  ==========  ==========  ==========  ==========  ====================
-``rast_tile``, one     38,000      63,522      66,279      70,340      clean sign-off 1
-``rast_top``, own      35,000      66,493      76,988      95,637      clean sign-off 1
-Eight tiles and top    340,000     574,669     607,220     658,357
-=====================  ==========  ==========  ==========  ==========  ====================
+=====================  ==========  ==========  ==========  ==========  ==========
+Level                  Estimate    Synthesis   Placement   Final       Final, 1.0
+=====================  ==========  ==========  ==========  ==========  ==========
+``rast_tile``, one     38,000      58,064      59,927      63,882      70,340
+``rast_top``, own      35,000      64,643      69,625      73,707      95,637
+Eight tiles and top    340,000     529,155     549,041     584,763     658,357
+=====================  ==========  ==========  ==========  ==========  ==========
 
 Counts are standard cells without tap cells and without the 18 macros.
-Synthesis figures are the synthesis cell counts, which for the top read
-66,511 with the macros. Placement and final figures are the stage reports'
-``cells`` lines less the tap cells (1,789 in a tile, 6,136 in the top), so
-the tile's reports read 68,068 and 72,129 and the top's 83,124 and 101,773.
-The final figures equal the placed cells in the sign-off reports of both
-levels. Clean sign-off run 1 built both levels from synthesis to sign-off
-on a clean checkout of 07ce66f, and its final layouts have the cell counts
-of tile route run 7 and top route run 12.
+Synthesis figures are the synthesis cell counts. Placement and final
+figures are the stage reports' ``cells`` lines less the tap cells (1,596 in
+a tile, 6,298 in the top), so the tile's reports read 61,523 and 65,478 and
+the top's 75,923 and 80,005. The 1.1 figures come from tile route run 10
+and top route run 15, and the 1.0 figures from clean sign-off run 1 (the
+layouts of releases 1.0 and 1.0.1).
+
+Release 1.1 took out 73,594 cells (11.2%) with three changes, all outside
+the RTL:
+
+* Lanes flat in synthesis. Keeping each lane as one module cost 5,458
+  cells a tile at synthesis and 5,379 at global route, with the same timing
+  and a clean route (run record tile lanes 1). Placement now seeds the
+  lane columns from the lane registers, which keep their RTL path.
+* The router's crosstalk cures off. At the top they placed 16,885 slew and
+  load buffers and 769 long-wire buffers that answered no limit of the kit
+  or the specification (run record layout buffers 1). The route-stage
+  repair of the top now inserts 45 buffers.
+* The tile's timed placement keeps no buffers of its repair at a rough
+  placement (3,135 in 1.0). The repair after legal placement buffers what
+  still breaks a limit. The top keeps them, because its feeder paths
+  needed them (top route run 13).
 
 By unit
 ~~~~~~~
 
 Register cells carry their RTL path in the netlist (``g_lane[3].u_lane.``,
-``u_front.u_feeder.`` and so on), and so do all cells of the lanes, which
-synthesis keeps whole. The other cells have no path. We gave each of them to
-the unit whose registers it feeds, traced backwards from every register's
-inputs through the netlist, and a cell that feeds only ports or macros to
-the unit that drives it. Cells that the layout adds (clock, hold, repair and
-port buffers, lockup latches) are given out the same way. Totals are exact.
-The split between units is exact for registers and close for the rest.
+``u_front.u_feeder.`` and so on). With flat lanes, other cells have no path.
+We gave each of them to the unit whose registers it feeds, traced backwards
+from every register's inputs through the netlist, and a cell that feeds
+only ports or macros to the unit that drives it. Cells that the layout adds
+(clock, hold, repair and port buffers, lockup latches) are given out the
+same way. Totals are exact. The split between units is exact for registers
+and close for the rest, so logic that feeds several lanes lands in one of
+them or in the tile's own logic.
 
 ================================================  ==========  ==========  ==========  ==========
 Tile unit                                         Synthesis   Flops       Final       Added by
                                                                                       layout
 ================================================  ==========  ==========  ==========  ==========
-Pixel lane (``g_lane[N].u_lane``), each           6,854       1,525       7,126 to    303 to 681
-                                                  (lane 7:                7,507
-                                                  6,868)
-All eight lanes                                   54,846      12,200      58,332      3,705
-Tile's own logic (term register, fill and blend   8,666       2,292       12,004      3,493
+Pixel lane (``g_lane[N].u_lane``), each           5,895 to    1,525       6,178 to    250 to 536
+                                                  6,061                   6,510
+All eight lanes                                   47,695      12,200      50,773      3,283
+Tile's own logic (term register, fill and blend   10,359      2,292       13,104      2,872
 buffers, drain register and slot)
-Not traced to a unit                              10          0           4           0
-Tile                                              63,522      14,492      70,340      7,198
+Not traced to a unit                              10          0           5           0
+Tile                                              58,064      14,492      63,882      6,155
 ================================================  ==========  ==========  ==========  ==========
 
 ================================================  ==========  ==========  ==========  ==========
 Top unit                                          Synthesis   Flops       Final       Added by
                                                                                       layout
 ================================================  ==========  ==========  ==========  ==========
-``rast_front``, splat input                       1,316       375         3,899       2,635
-``rast_front``, list buffer, without SRAMs        1,561       512         4,338       2,783
-``rast_front``, feeders, weight lookup and term   35,904      5,994       48,387      11,586
+``rast_front``, splat input                       1,268       375         2,915       1,789
+``rast_front``, list buffer, without SRAMs        1,552       512         1,726       178
+``rast_front``, feeders, weight lookup and term   35,034      5,994       38,854      3,643
 decode
-``rast_front``, other                             123         20          194         64
-``rast_back``, resolve                            20,032      2,419       24,970      5,073
-``rast_back``, pixel output                       2,809       782         3,817       1,009
-``rast_back``, drain receiver and other           896         398         2,941       2,074
-``rast_regs``                                     2,128       532         2,363       575
-``rast_reset``                                    33          18          118         87
-Top level (term entry registers and tile clock     1,624       592         4,156       2,937
+``rast_front``, other                             91          20          170         80
+``rast_back``, resolve                            19,103      2,419       19,992      1,128
+``rast_back``, pixel output                       2,899       782         3,506       633
+``rast_back``, drain receiver and other           860         398         1,487       602
+``rast_regs``                                     2,111       532         2,517       519
+``rast_reset``                                    33          18          62          30
+Top level (term entry registers and tile clock    1,625       592         2,082       639
 enables)
-Not traced to a unit                              67          0           454         155
-``rast_top`` own logic                            66,493      11,642      95,637      28,978
+Not traced to a unit                              67          0           396         98
+``rast_top`` own logic                            64,643      11,642      73,707      9,339
 ================================================  ==========  ==========  ==========  ==========
 
-Both tables come from the synthesized and final netlists of clean sign-off
-run 1, counted by ``scripts/count_units.py`` (``python3
+Both tables come from the synthesized and final netlists of tile route run
+10 and top route run 15, counted by ``scripts/count_units.py`` (``python3
 scripts/count_units.py NETLIST LEVEL``). The script prints each RTL unit and
 then the rows above. A row of the top may join two units, as the row
 ``rast_front``, other, joins the front's own cells and its feeder clock
-gate.
+gate. The top's synthesis reads the tile's timing view, and with the 1.1
+tile it gives 64,643 cells against 66,493 in 1.0.
 
 Why the design is larger
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,36 +189,24 @@ per splat. The 400,000 is the estimate in the run record "Cell counts at
 synthesis and the lane count", section "Lane count", and no ``LANES = 2``
 build has been counted. One splat every four cycles holds only at
 ``LANES = 8``, so we keep 8. Both levels stay under the size check of
-sign-off. In clean sign-off run 1 it counted 63,496 cells in a tile against
-at most 114,000, and 66,065 in the top against at most 105,000, buffers and
-ties aside.
+sign-off.
 
-Part of the count comes from flow settings rather than function:
+Part of the count still comes from flow settings rather than function:
 
 * Polarity inverters. Every ASAP7 flop that synthesis may use, the scan
   flops included (``SDFHx1`` has only ``QN``), has an inverted output only,
-  and synthesis keeps each register's polarity. The synthesized tile of
-  clean sign-off run 1 holds 12,505 inverters, which bounds this cost from
-  above. The earlier figure of 11,764 (the reworked tile at 10e94ca) is
-  close to that total and well above the count at the flops. Traced in the
-  netlist, 4,970 inverters sit directly on a flop's ``QN`` (4,661) or drive
-  its ``D`` (1,552), some both. That is 7.8% of the tile, about 40,000
-  cells over eight tiles. The final
-  tile holds 13,775 inverters, 4,984 of them at a flop. The top's
-  synthesized logic holds 12,776 inverters, 6,631 of them at a flop.
-* Lanes kept whole. Keeping each lane as one module, so that placement can
-  find its cells, cost about 9% more cells on the tile than a flat
-  synthesis, in a trial noted in the synthesis notes of the tools folder.
-  That trial was not repeated on the frozen RTL and no flat netlist of it
-  exists, so this figure is not a netlist count. At 9% of the synthesized
-  tile of clean sign-off run 1 it stands for about 5,200 cells a tile and
-  42,000 over eight tiles.
-* Layout buffers. The layout adds 7,198 cells to a tile (3,135 repair
-  buffers, 2,614 hold buffers, 880 port buffers, 567 clock buffers and two
-  slew buffers) and 28,978 to the top (16,885 slew and load buffers, 7,875
-  repair buffers, 769 wire-length buffers, 2,296 hold buffers, 707 clock
-  buffers, 382 port buffers and 64 lockup latches), counted by instance
-  name in the final netlists of clean sign-off run 1.
+  and synthesis keeps each register's polarity, which equivalence and the
+  RTL check of sign-off need. The synthesized 1.1 tile holds 10,358
+  inverters, 5,273 of them at a flop (on its ``QN`` or driving its ``D``),
+  and the top's synthesized logic 12,643, 6,630 of them at a flop.
+* Layout buffers. The layout adds 6,155 cells to a tile (2,409 hold
+  buffers, 1,253 repair buffers, 1,050 slew and load buffers, 880 port
+  buffers and 563 clock buffers) and 9,339 to the top (4,781 repair
+  buffers, 3,469 hold buffers, 495 clock buffers, 382 port buffers, 148
+  slew and load buffers and 64 lockup latches), counted by
+  ``scripts/buffer_classes.py`` in the final netlists of tile route run 10
+  and top route run 15. Each class is traced to the call that placed it in
+  the run record layout buffers 1.
 
 Floorplan
 ---------
@@ -212,13 +215,36 @@ Tile
 ~~~~
 
 The tile is a 2:1 rectangle at 68% utilization with its wide edges facing
-north and south. Its floorplan counts every flop as its scan twin, which
-gives 10,487.2 um2 of cells (clean sign-off run 1) and a core of 15,422 um2
-at 68%. With a 1.08 um margin and a core of height h and width 2h + 2.16 um,
-h = 87.27 um, which rounds to 324 rows of 0.27 um (87.48 um). The die is
-then 89.640 um tall and 179.280 um wide, with a core of 177.12 x 87.48 um
-(15,494.5 um2). Placement put 10,761 um2 of cells in it, 69.5%, in the same
-run.
+north and south. Its floorplan counts every flop as its scan twin. Release
+1.1 synthesizes the lanes flat, which gives 10,109.9 um2 of cells and a
+core of 14,867 um2 at 68%. With a 1.08 um margin and a core of height h and
+width 2h + 2.16 um, h = 85.68 um, which rounds to 318 rows of 0.27 um
+(85.86 um). The die is then 88.020 um tall and 176.040 um wide, with a core
+of 173.88 x 85.86 um (14,929 um2), and the synthesized cells fill 67.7% of
+it. Placement put 10,344 um2 of cells in it, 69.3%, in tile route run 10.
+
+The height must also suit the top, which stacks four tiles on a pitch of
+the tile height plus 10 um, rounded down to 8.64 um (see Top). Two cases
+rule a height out (design review DR11 and DR12):
+
+* The channel between tile rows, the pitch less the height, must hold the
+  2 um halos of both tiles and the eight ``scan_out`` pins of the tile
+  above at two M4 tracks each, so it must lie between 4.77 and 10 um. A
+  tile 84.78 um tall, for example, drops the pitch to 86.40 um and leaves
+  1.62 um.
+* Tile 0 starts 1.35 um into the 8.64 um step, so the north edge's phase
+  moves with the height. No M4 or M6 track may run within 10 nm outside
+  either edge. At 85.32 um an M6 track runs 2 nm outside the north edge.
+
+The floorplan steps the rows up, two at a time, until both hold, and the
+top's floorplan stops with an error on a tile that breaks either. Both use
+``flow/tile_pitch.tcl``, and ``make tile-pitch`` checks it on heights that
+it must refuse and take. The 318-row tile passes as it is: its pitch is
+95.04 um, the channel 7.02 um, and the nearest tracks outside its north
+edge are 18 nm (M4) and 54 nm (M6) away.
+
+Release 1.0 kept the lanes whole and had 10,487.2 um2 of cells, 324 rows
+and a die of 179.280 x 89.640 um (clean sign-off run 1).
 
 Signal pins sit on M5, four tracks (0.192 um) apart, all on the south and
 north edges:
@@ -226,14 +252,14 @@ north edges:
 ==============================  ======  ==================  ====================================
 Pins                            Edge    X (um)              Note
 ==============================  ======  ==================  ====================================
-``term_in_*`` (292)             south   61.596 to 117.468   centred on the die
-``term_out_*`` (292)            north   61.596 to 117.468   same X as ``term_in``, bit for bit
-``drain_out_*`` (137)           south   119.676 to 145.788  2 um east of the term bus
-``drain_in_*`` (137)            north   119.676 to 145.788  same X as ``drain_out``
-Clock, ``clk_en``, reset,       south   56.748 to 59.436    west of the term bus, ``core_clk``
+``term_in_*`` (292)             south   60.012 to 115.884   centred on the die
+``term_out_*`` (292)            north   60.012 to 115.884   same X as ``term_in``, bit for bit
+``drain_out_*`` (137)           south   118.044 to 144.156  2 um east of the term bus
+``drain_in_*`` (137)            north   118.044 to 144.156  same X as ``drain_out``
+Clock, ``clk_en``, reset,       south   55.116 to 57.804    west of the term bus, ``core_clk``
 ``tile_id``, ``scan_en``,                                   nearest the middle
 chains 0 to 3
-Chains 4 to 7                   south   147.980 to 149.340  east of the drain bus
+Chains 4 to 7                   south   146.348 to 147.708  east of the drain bus
 ==============================  ======  ==================  ====================================
 
 A tile therefore meets the next one in its column pin for pin across the
@@ -244,38 +270,42 @@ tree. The tile routes on M1 to M6.
 Top
 ~~~
 
-The top is 372.816 um wide and 504.630 um tall, and holds two columns of
-four tiles above a south strip:
+The top follows from the tile. For the tile of release 1.1 it is 366.336 um
+wide and 503.010 um tall (184,272 um2, 2.1% less than 1.0's 372.816 x
+504.630 um), and holds two columns of four tiles above a south strip:
 
-* Width. Two tiles and a channel of at most 10 um (368.56 um), rounded down
-  to the 0.432 um step of sites and M5 tracks, give a core of 368.496 um,
+* Width. Two tiles and a channel of at most 10 um (362.08 um), rounded down
+  to the 0.432 um step of sites and M5 tracks, give a core of 362.016 um,
   and a 2.16 um margin on each side makes the die. The east column is
   mirrored (``MY``) and flush with the east core edge, rounded to the site
-  grid at x = 191.400 um, so the channel between the columns is 9.96 um.
+  grid at x = 188.160 um, so the channel between the columns is 9.96 um.
 * Tile rows. They repeat on 95.04 um, the tile's height plus 10 um rounded
   down to 8.64 um, the common step of the rows and of the M2, M4 and M6
-  tracks. The channel between tile rows is 5.40 um. Tile 0 of each column
-  sits at 1.35 um into that step (y = 122.31 um), the phase at which tile
-  edges routed clean in top route run 6.
+  tracks. The channel between tile rows is 7.02 um, with 10 rows and a
+  3.02 um gap for the ``scan_out`` pins between the halos. Tile 0 of each
+  column sits at 1.35 um into that step (y = 122.31 um), the phase at which
+  tile edges routed clean in top route run 6, and the floorplan refuses a
+  tile whose height leaves no channel or puts a track beside an edge (see
+  Tile).
 * South strip. It is at least 120 um tall, and tall enough that the
   standard cells fill at most 45% of its rows beside the SRAMs. The 120 um
   floor governs, and the tile phase moves it to 120.15 um.
-* Height. The strip, four tiles, three 5.40 um channels and a 5.40 um band
-  above the last tile make a core of 500.31 um, and the margins the die.
+* Height. The strip, four tiles, three 7.02 um channels and a 5.40 um band
+  above the last tile make a core of 498.69 um, and the margins the die.
 
 The ten SRAMs (16.72 x 84.0 um) lie flush with the south core edge in
 mirrored pairs that face each other across a 29.808 um pin channel (30 um on
 the 0.432 um step), 63.248 um a pair. At 20 um, global routing left 74 edges
 over capacity at the foot of these channels (top route run 4). The four list
 buffer pairs run east from the west core edge to x = 255.152 um, and the
-resolve pair sits at the east edge from x = 307.408 um. The gap between them
+resolve pair sits at the east edge from x = 300.928 um. The gap between them
 holds the register block and the south pins. Soft blockages keep strip logic
 out of the tile channels.
 
 The splat input is on the west edge and the pixel output on the east edge,
 both on M4 just above the SRAMs (y = 88.2 to 117.0 um). APB, both clocks,
 both resets, ``scan_en``, ``scan_in`` and ``scan_out[64]`` are on the
-south edge on M5 between the SRAM groups (x = 257.2 to 305.4 um). Each core
+south edge on M5 between the SRAM groups (x = 257.2 to 298.9 um). Each core
 chain's ``scan_out`` is on the side edge in the channel under its tile, so
 that the chain's last stage reaches its pin in under 150 um. Signals route
 on M1 to M7, and M8 and M9 carry only power.
