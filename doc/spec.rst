@@ -392,22 +392,26 @@ accepted (``splat_valid`` and ``splat_ready`` high).
 Gate                Closed      Opens       Reason
                     after       within
 ==================  ==========  ==========  ======================================
-Tile root gates     6 cycles    7 cycles    The enable follows ``tiles_clock_enable``
+Tile root gates     7 cycles    7 cycles    The enable follows ``tiles_clock_enable``
                                             through two registers.
-Term entry          4 cycles    5 cycles    Shares ``tiles_clock_enable`` with the
+Term entry          5 cycles    5 cycles    Shares ``tiles_clock_enable`` with the
                                             tiles, one register earlier.
-Feeders             5 cycles    2 cycles    Opens on the write of the first record.
-Resolve             5 cycles    first beat  Opens on the tile's last flag.
-Register block      5 cycles    1 cycle     Opens on ``tile_opened``.
+Feeders             6 cycles    2 cycles    Opens on the write of the first record.
+Resolve             6 cycles    first beat  Opens on the tile's last flag.
+Register block      6 cycles    1 cycle     Opens on ``tile_opened``.
 ==================  ==========  ==========  ======================================
 
-The closing bounds are set by the end of a core reset. The release passes the
-synchronizer and the distribution stages, and the entry registers' gate,
-which is open only for ``core_reset`` itself, closes after 4 cycles. The
-feeders, resolve and the register block hold their gates open for one more
-cycle so that every gated register sees the reset end. A tile's reset passes
-one more register and the tile also holds its gate open one cycle after,
-which gives 6. After the last pixel beat the bounds are shorter. The
+The closing bounds are set by the end of a core reset. ``core_rst_n`` is
+first sampled high at the edge after the reference edge. The release then
+passes the two synchronizer flops and the three distribution stages, so
+``core_reset`` falls at the fifth edge, and the entry registers' gate, which
+is open only for ``core_reset`` itself, passes that edge and closes after 5
+cycles. The feeders, resolve and the register block hold their gates open
+for one more cycle so that every gated register sees the reset end. A
+tile's reset passes one more register and the tile also holds its gate open
+one cycle after, which gives 7. Release 1.0.1 gave bounds one cycle lower
+(6, 4, 5, 5 and 5), counted in a simulator that samples a release written
+just after an edge at that same edge. After the last pixel beat the bounds are shorter. The
 beat clears resolve's tile count and raises ``tile_sent`` for one cycle, so
 resolve and the register block pass one edge more. The feeders have been
 idle since the last splat left the pipeline. The tiles and entry registers

@@ -586,16 +586,18 @@ Register block      6            5          5
 ==================  ===========  =========  =====
 
 The four-state count is the one that the reference edge of the
-specification implies, and the closing bounds fit the Verilator count. The
-opening bounds and the other runs are not affected. The closing bounds can
-hold in four states only when they rise by one cycle, to 7, 5, 6, 6 and 6,
-in the specification and the testbench together. A reset driven on the
-falling edge, as the start bench drives its records, would give the same
-count in both simulators. Until then
-``GATE4_EXPECTED=tests/cases/gate_check4_expected.txt`` keeps this one
-difference checked: the reset_core run must end in exactly that line, and
-any other end fails, as does a pass. The rest of the reset_core run, after
-4010.970 ns, is not checked in four states.
+specification implies. The closing bounds of release 1.0.1 fit the
+Verilator count, and the specification now gives 7, 5, 6, 6 and 6. The
+testbench is locked at its release 1.0.1 text and still checks the old
+bounds, so the strict ``make gate-check4`` fails on reset_core. It is a
+listed miss (``gate-check4`` in ``signoff/pending``). The opening bounds and
+the other runs are not affected. A reset driven on the falling edge, as
+the start bench drives its records, would give the same count in both
+simulators. ``make signoff`` runs the check with
+``GATE4_EXPECTED=tests/cases/gate_check4_expected.txt``, which keeps this
+one difference checked: the reset_core run must end in exactly that line,
+and any other end fails, as does a pass. The rest of the reset_core run,
+after 4010.970 ns, is not checked in four states.
 
 ``make gate-check4-fault`` runs the four-state check on the tile copy of
 ``make gate-check-fault`` and passes only when the workload fails on the

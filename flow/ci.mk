@@ -22,6 +22,8 @@ ci-function:
 	signoff run signoff/rast_tile.toml --only lock,design,coverage -j $(CI_SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_tile_function
 	$(MAKE) gate-check gate-check-fault THREADS=$(CI_SIGNOFF_CORES)
+	$(MAKE) -j$(CI_SIGNOFF_CORES) gate-check4 GATE4_EXPECTED=tests/cases/gate_check4_expected.txt THREADS=1
+	$(MAKE) gate-check4-fault THREADS=$(CI_SIGNOFF_CORES)
 
 ci-flow:
 	$(MAKE) finish gds views LEVEL=rast_tile BUILD=build/rast_tile THREADS=$(CI_TILE_THREADS)

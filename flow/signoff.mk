@@ -48,10 +48,14 @@ own-checks: top-layout
 	  "equiv LEVEL=rast_tile BUILD=build/rast_tile EQUIV_STAGE=6_final" \
 	  "equiv LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
 	  "equiv-fault LEVEL=rast_top BUILD=build/rast_top EQUIV_STAGE=6_final" \
-	  xcheck bench4 gate-check gate-check-fault reset-start mutant-proofs layout-checks flat-timing idle-power; do \
+	  xcheck bench4 gate-check gate-check-fault "gate-check4 GATE4_EXPECTED=$(GATE4_LISTED)" gate-check4-fault \
+	  reset-start mutant-proofs layout-checks flat-timing idle-power; do \
 	  $(MAKE) $$target THREADS=$(CHECK_THREADS) || status=1; \
 	done; \
 	exit $$status
+
+# The four-state gate check's one listed difference (signoff/pending)
+GATE4_LISTED := tests/cases/gate_check4_expected.txt
 
 bumps:
 	python3 scripts/bump_sources.py build/rast_top/6_final.def signoff/rast_top.bumps.toml
