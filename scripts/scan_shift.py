@@ -149,7 +149,8 @@ def trace(module, modules, net, segment, limit, path=""):
             # of the rising edge
             segment.latches.append(f"{path}{name}")
             net = pins.get("D", "")
-        elif master.startswith("INV"):
+        elif master.startswith(("INV", "CKINV")):
+            # Repair may use the kit's clock inverters on data nets too
             segment.inverts ^= 1
             net = pins.get("A", "")
         elif master.startswith(("BUF", "HB")):
