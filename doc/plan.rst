@@ -113,7 +113,7 @@ the RTL:
 * The router's crosstalk cures off. At the top they placed 16,885 slew and
   load buffers and 769 long-wire buffers that answered no limit of the kit
   or the specification (run record layout buffers 1). The route-stage
-  repair of the top now inserts 45 buffers.
+  repair of the top now inserts 32 buffers.
 * The tile's timed placement keeps no buffers of its repair at a rough
   placement (3,135 in 1.0). The repair after legal placement buffers what
   still breaks a limit. The top keeps them, because its feeder paths

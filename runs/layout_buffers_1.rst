@@ -229,7 +229,7 @@ Each class that answered no limit was taken out at its cause:
 * The router's crosstalk cures are turned off for every stage of both
   levels. At the top this also ends the long-wire buffers, which the
   repair placed under the same rules. The route-stage design repair of the
-  top then inserted 45 buffers in 37 nets (top route run 15) instead of
+  top then inserted 32 buffers in 32 nets (top route run 15) instead of
   18,830 in 17,265.
 * Timed placement of the tile keeps no buffers of its own repair. The
   design repair after legal placement now buffers the nets that break a

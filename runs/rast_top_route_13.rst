@@ -47,7 +47,7 @@ Top's own cells (plan's count)      95,637                               73,707
 Layout-added cells                  28,978                               9,339
 ==================================  =============  =========  =========  =========
 
-The route-stage design repair inserted 45 buffers in 37 nets in run 15,
+The route-stage design repair inserted 32 buffers in 32 nets in run 15,
 against 18,830 in 17,265 nets in release 1.0.1 (run record layout buffers
 1). Hold buffers rose from 2,296 to 3,469, 2.58% of the top's cell area.
 
