@@ -44,4 +44,13 @@ equiv_top_1,2026-12-25,rast_top,check,,,,,,,,0c91213,check,"top equivalence with
 mutants_1,2026-12-25,both,check,,,,,,,,0c91213,check,"clean sign-off run 2: tile 30/30 and 19/20, top 30/30 and 17/20 (+1 equivalent); survivors 99 (both levels) caught by make gate-check, 101 and 110 proved by make mutant-proofs"
 signoff_clean_2,2026-12-25,both,signoff,18.6,0.0,4.7,,0,11202.8,70340,0c91213,signoff,"release 1.0.1: make signoff from a clean checkout, release bars; SIGNOFF PASS rast_tile (28) and rast_top (30); every own check and the hand-off set pass; layouts equal clean sign-off run 1; 10,619 s"
 signoff_record_3,2026-12-25,both,signoff,,,,,,,,0c91213,record,"--record --only of the eight checks that give runs/signoff.csv, on the build of clean sign-off run 2; 11 of 35 figures changed"
-gate_check4_1,2026-12-25,rast_top,check,,,,,,,,36c618f,check,"clock-gate check in four states: 11 of 12 runs pass; reset_core stops at the entry gate, 5 cycles against the bound of 4, because the bench's reset release is seen one edge later than in Verilator (every gate closes one cycle later after a core reset); 12 of 12 with that line listed; fault run fails as it must"
+gate_check4_1,2026-12-25,rast_top,check,,,,,,,,bea0da6,check,"clock-gate check in four states: 11 of 12 runs pass; reset_core stops at the entry gate, 5 cycles against the bound of 4, because the bench's reset release is seen one edge later than in Verilator (every gate closes one cycle later after a core reset); 12 of 12 with that line listed; fault run fails as it must"
+tile_lanes_1,2026-12-25,rast_tile,route,13.9,0.0,6.9,0,0,10899.7,66361,84607f7,trial,"lanes flat in synthesis at the 1.0 outline (324 rows), global route figures; lanes kept: +9.7 ps, 71,740 cells, overflow 0, 0 violations; 58,064 against 63,522 cells at synthesis"
+rast_tile_route_8,2026-12-25,rast_tile,route,10.4,0.0,6.3,1,,10835.9,65474,efb7877,flow,"flat-lane tile at 318 rows; one M2 edge one track over with 0.25 of M2 held back; stopped before detailed routing"
+rast_tile_route_9,2026-12-25,rast_tile,route,10.4,0.0,6.3,1,0,10835.9,65474,efb7877,trial,"as run 8 with 100 rounds of rip-up: the same edge over; routed in detail with the edge allowed, 0 violations"
+rast_tile_route_10,2026-12-25,rast_tile,finish,12.3,0.0,5.7,0,0,10834.3,65478,11be608,flow,"0.2 of M2 held back: no overflow, 0 violations; 63,882 cells without taps (70,340 in 1.0.1)"
+rast_top_route_13,2026-12-25,rast_top,route,-59.1,-174.2,0.0,2,,11315.6,80943,bd87dd3,flow,"1.1 tile, crosstalk cures off, timed placement without its own buffers; feeder decode paths miss at global route"
+rast_top_route_14,2026-12-25,rast_top,route,-44.1,-56.0,7.4,4,,11178.9,80085,a798c1f,flow,"timed placement keeps its buffers; scan_in[0] into its chain's first flop misses at global route"
+rast_top_route_15,2026-12-25,rast_top,finish,15.9,0.0,6.3,4,0,11146.1,80005,1d67ef0,flow,"chains start near their scan_in pins; -38.5 ps at global route, +2.5 extracted, +15.6 after the ECO; 73,707 own cells (95,637 in 1.0.1)"
+floorplan_guard_1,2026-12-25,rast_top,floorplan,,,,,,,,b7b08e9,check,"top floorplan stops on stand-in tiles of 84.78 um (channel 1.62 um) and 85.32 um (M6 track 2 nm outside); make tile-pitch fails on a wrong expectation"
+layout_buffers_1,2026-12-25,both,check,,,,,,,,97f3fbd,check,"layout-added cells of 1.0.1 by class and net kind: top 28,978 (16,808 route-stage slew and load buffers on nets that break no kit limit), tile 7,198; 1.1: top 9,339, tile 6,155"
