@@ -228,6 +228,7 @@ while {[llength $remaining] > 0} {
 }
 dict set orders $apb_chain $order
 
+set scan_out_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set lockup_master [[ord::get_db] findMaster $lockup_master_name]
 if {$lockup_master eq "NULL"} {
   error "rast_top scan_stitch: no $lockup_master_name"
@@ -333,19 +334,59 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
     }
   }
 
-  # The chain's end drives scan_out[k] in place of its tie
+  # The chain's end drives scan_out[k] in place of its tie, through a
+  # buffer of its own at the pin. Without one, a tile's scan_out pin would
+  # meet the port directly wherever repair left the net alone.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
     scan_remove_unloaded $old_net
   }
+  set buffer [odb::dbInst_create $block $scan_out_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $net
   $scan_out connect $net
+
+  # In the row nearest the pin, at the pin's end of it, fixed through
+  # global placement as the latches are
+  set pin_box [$scan_out getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [$scan_out_buffer_master getWidth])}]
+    set distance [expr {abs($x - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+      set best_x $x
+    }
+  }
+  set y [[$best getBBox] yMin]
+  set x [expr {$best_x / $site_width * $site_width}]
+  set step [expr {$x > [[$best getBBox] xMin] + ([[$best getBBox] dx] / 2) ? -1 : 1}]
+  while {[dict exists $lockup_taken $y,$x]} {
+    incr x [expr {$step * [$scan_out_buffer_master getWidth]}]
+  }
+  for {set offset 0} {$offset < [$scan_out_buffer_master getWidth]} {incr offset $site_width} {
+    dict set lockup_taken $y,[expr {$x + $offset}] 1
+    dict set lockup_taken $y,[expr {$x - $offset}] 1
+  }
+  $buffer setOrient [$best getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  lappend released_after_global $buffer
 }
+set_dont_touch [get_cells scan_out_buffer_*]
 
 set core_lengths [lrange $lengths 0 end-1]
 puts [format "rast_top scan_stitch: %d core_clk flops on %d chains of %d to %d, each into its tile's chain through a latch" \
   [expr {$core_count + $core_chains}] $core_chains [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths]]
 puts "rast_top scan_stitch: chain $apb_chain holds the [lindex $lengths end] apb_clk flops"
 puts "rast_top scan_stitch: $core_chains latches fixed under their tiles' scan inputs"
+puts "rast_top scan_stitch: [expr {$apb_chain + 1}] scan_out buffers fixed at their pins"
 puts "rast_top scan_stitch: top flops by chain [join $lengths {, }]"
