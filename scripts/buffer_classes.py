@@ -16,7 +16,7 @@ CLASSES = [
     ("clock", re.compile(r"^(clkbuf_|clkload)")),
     ("lockup", re.compile(r"^scan_lockup")),
     ("port input", re.compile(r"^input\d+$")),
-    ("port output", re.compile(r"^output\d+$")),
+    ("port output", re.compile(r"^(output\d+|scan_out_buffer_\d+)$")),
 ]
 NUMBERED = re.compile(r"^([a-z_]+?)\d+$")
 

@@ -18,7 +18,7 @@ FLOPS = ("DFF", "SDF")
 # only the word and digits match, apart from the clock tree's own prefixes.
 LAYOUT_ADDED = re.compile(
     r"^((rebuffer|hold|input|output|split|wire|place|repeater|max_length|load_slew"
-    r"|fanout|clone|sizeup|delay)\d+$|clkbuf_|clkload|scan_lockup)")
+    r"|fanout|clone|sizeup|delay)\d+$|clkbuf_|clkload|scan_lockup|scan_out_buffer_)")
 
 LANE = re.compile(r"(g_lane\[\d+\]\.u_lane)\.")
 
