@@ -84,26 +84,26 @@ Size
 
 The requirements estimated about 38,000 cells for a tile and 35,000 for the
 top's own logic, about 340,000 placed cells in all. The frozen RTL (728bae7,
-``LANES = 8``) comes to 584,763 placed cells in release 1.1, 1.72 times
+``LANES = 8``) comes to 584,108 placed cells in release 1.1, 1.72 times
 that. Nothing was padded or cut to move the count.
 
 =====================  ==========  ==========  ==========  ==========  ==========
 Level                  Estimate    Synthesis   Placement   Final       Final, 1.0
 =====================  ==========  ==========  ==========  ==========  ==========
 ``rast_tile``, one     38,000      58,064      59,927      63,882      70,340
-``rast_top``, own      35,000      64,643      69,625      73,707      95,637
-Eight tiles and top    340,000     529,155     549,041     584,763     658,357
+``rast_top``, own      35,000      64,643      69,516      73,052      95,637
+Eight tiles and top    340,000     529,155     548,932     584,108     658,357
 =====================  ==========  ==========  ==========  ==========  ==========
 
 Counts are standard cells without tap cells and without the 18 macros.
 Synthesis figures are the synthesis cell counts. Placement and final
 figures are the stage reports' ``cells`` lines less the tap cells (1,596 in
 a tile, 6,298 in the top), so the tile's reports read 61,523 and 65,478 and
-the top's 75,923 and 80,005. The 1.1 figures come from tile route run 10
-and top route run 15, and the 1.0 figures from clean sign-off run 1 (the
+the top's 75,814 and 79,350. The 1.1 figures come from tile route run 10
+and top route run 16, and the 1.0 figures from clean sign-off run 1 (the
 layouts of releases 1.0 and 1.0.1).
 
-Release 1.1 took out 73,594 cells (11.2%) with three changes, all outside
+Release 1.1 took out 74,249 cells (11.3%) with three changes, all outside
 the RTL:
 
 * Lanes flat in synthesis. Keeping each lane as one module cost 5,458
@@ -113,7 +113,7 @@ the RTL:
 * The router's crosstalk cures off. At the top they placed 16,885 slew and
   load buffers and 769 long-wire buffers that answered no limit of the kit
   or the specification (run record layout buffers 1). The route-stage
-  repair of the top now inserts 32 buffers.
+  repair of the top now inserts 24 buffers.
 * The tile's timed placement keeps no buffers of its repair at a rough
   placement (3,135 in 1.0). The repair after legal placement buffers what
   still breaks a limit. The top keeps them, because its feeder paths
@@ -149,24 +149,24 @@ Tile                                              58,064      14,492      63,882
 Top unit                                          Synthesis   Flops       Final       Added by
                                                                                       layout
 ================================================  ==========  ==========  ==========  ==========
-``rast_front``, splat input                       1,268       375         2,915       1,789
-``rast_front``, list buffer, without SRAMs        1,552       512         1,726       178
-``rast_front``, feeders, weight lookup and term   35,034      5,994       38,854      3,643
+``rast_front``, splat input                       1,268       375         2,838       1,727
+``rast_front``, list buffer, without SRAMs        1,552       512         1,707       152
+``rast_front``, feeders, weight lookup and term   35,034      5,994       38,718      3,531
 decode
-``rast_front``, other                             91          20          170         80
-``rast_back``, resolve                            19,103      2,419       19,992      1,128
-``rast_back``, pixel output                       2,899       782         3,506       633
-``rast_back``, drain receiver and other           860         398         1,487       602
-``rast_regs``                                     2,111       532         2,517       519
-``rast_reset``                                    33          18          62          30
-Top level (term entry registers and tile clock    1,625       592         2,082       639
+``rast_front``, other                             91          20          137         46
+``rast_back``, resolve                            19,103      2,419       19,868      1,042
+``rast_back``, pixel output                       2,899       782         3,298       422
+``rast_back``, drain receiver and other           860         398         1,426       542
+``rast_regs``                                     2,111       532         2,491       475
+``rast_reset``                                    33          18          64          31
+Top level (term entry registers and tile clock    1,625       592         2,060       585
 enables)
-Not traced to a unit                              67          0           396         98
-``rast_top`` own logic                            64,643      11,642      73,707      9,339
+Not traced to a unit                              67          0           445         147
+``rast_top`` own logic                            64,643      11,642      73,052      8,700
 ================================================  ==========  ==========  ==========  ==========
 
 Both tables come from the synthesized and final netlists of tile route run
-10 and top route run 15, counted by ``scripts/count_units.py`` (``python3
+10 and top route run 16, counted by ``scripts/count_units.py`` (``python3
 scripts/count_units.py NETLIST LEVEL``). The script prints each RTL unit and
 then the rows above. A row of the top may join two units, as the row
 ``rast_front``, other, joins the front's own cells and its feeder clock
@@ -201,11 +201,11 @@ Part of the count still comes from flow settings rather than function:
   and the top's synthesized logic 12,643, 6,630 of them at a flop.
 * Layout buffers. The layout adds 6,155 cells to a tile (2,409 hold
   buffers, 1,253 repair buffers, 1,050 slew and load buffers, 880 port
-  buffers and 563 clock buffers) and 9,339 to the top (4,781 repair
-  buffers, 3,469 hold buffers, 495 clock buffers, 382 port buffers, 148
+  buffers and 563 clock buffers) and 8,700 to the top (4,546 repair
+  buffers, 2,917 hold buffers, 626 clock buffers, 447 port buffers, 100
   slew and load buffers and 64 lockup latches), counted by
   ``scripts/buffer_classes.py`` in the final netlists of tile route run 10
-  and top route run 15. Each class is traced to the call that placed it in
+  and top route run 16. Each class is traced to the call that placed it in
   the run record layout buffers 1.
 
 Floorplan

@@ -229,7 +229,7 @@ Each class that answered no limit was taken out at its cause:
 * The router's crosstalk cures are turned off for every stage of both
   levels. At the top this also ends the long-wire buffers, which the
   repair placed under the same rules. The route-stage design repair of the
-  top then inserted 32 buffers in 32 nets (top route run 15) instead of
+  top then inserted 24 buffers in 24 nets (top route run 16) instead of
   18,830 in 17,265.
 * Timed placement of the tile keeps no buffers of its own repair. The
   design repair after legal placement now buffers the nets that break a
@@ -239,14 +239,19 @@ Each class that answered no limit was taken out at its cause:
   top keeps that repair.
 * The top's scan chains start at the flop nearest their ``scan_in`` pin,
   and a long port net became a path between flops (top route run 14).
+* Each top chain ends on a buffer of its own at its ``scan_out`` pin. The
+  route-stage buffers had put a cell on every such net before, and without
+  them 29 ``scan_out`` ports met a tile pin directly, which sign-off's
+  electrical check refuses (top route run 15). These 65 buffers count as
+  port buffers.
 
 The port buffers stay, for the reasons that the level settings give: the
 tile's outputs drive the hop wires and its timing views with one strong
-cell. Hold buffers rose at the top (3,469 against 2,296), because nets
+cell. Hold buffers rose at the top (2,917 against 2,296), because nets
 that were cut into short buffered pieces before are now single wires with
-less delay. They stay at 2.58% of the top's cell area.
+less delay. They stay at 2.18% of the top's cell area.
 
-Final netlists of tile route run 10 and top route run 15:
+Final netlists of tile route run 10 and top route run 16:
 
 =====  ===========  =================  =================
 Level  Class        Release 1.0.1      Release 1.1
@@ -257,14 +262,14 @@ tile   load slew    2 (0.1)            1,050 (143.0)
 tile   clock        567 (130.2)        563 (129.1)
 tile   ports        880 (88.6)         880 (89.0)
 tile   all          7,198 (684.2)      6,155 (641.3)
-top    load slew    16,885 (1,435.0)   148 (12.8)
+top    load slew    16,885 (1,435.0)   100 (9.9)
 top    max length   769 (127.4)        0
-top    rebuffer     7,875 (656.7)      4,781 (362.7)
-top    hold         2,296 (193.4)      3,469 (287.1)
-top    clock        707 (135.0)        495 (110.7)
-top    ports        382 (33.4)         382 (33.4)
+top    rebuffer     7,875 (656.7)      4,546 (371.6)
+top    hold         2,296 (193.4)      2,917 (245.1)
+top    clock        707 (135.0)        626 (111.5)
+top    ports        382 (33.4)         447 (40.1)
 top    lockup       64 (14.0)          64 (14.0)
-top    all          28,978 (2,594.8)   9,339 (820.7)
+top    all          28,978 (2,594.8)   8,700 (792.1)
 =====  ===========  =================  =================
 
 Open
@@ -277,4 +282,4 @@ Open
 * We did not measure whether the placement repair's rebuffer trees answer a
   real limit.
 * The placement repair of the top's rebuffer trees was kept as it is, and
-  which of its 4,781 cells answer a limit of the kit was not measured.
+  which of its 4,546 cells answer a limit of the kit was not measured.

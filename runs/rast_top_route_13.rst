@@ -1,4 +1,4 @@
-Top route runs 13 to 15: the top of release 1.1
+Top route runs 13 to 16: the top of release 1.1
 ===============================================
 
 These runs build the top on the release 1.1 tile (176.04 x 88.02 um), with
@@ -34,22 +34,37 @@ after detailed routing the extracted slack was +2.5 ps, and the ECO stage
 raised it to +15.6 ps. The top's limit for starting detailed routing is
 now 40 ps, and run 15 was rebuilt through the flow to the same figures.
 
-==================================  =============  =========  =========  =========
-Figure                              Release 1.0.1  Run 13     Run 14     Run 15
-==================================  =============  =========  =========  =========
-Cells at global route (report)      101,772        80,943     80,085     80,004
-Setup SS at global route, ps        +12.5          -59.1      -44.1      -38.5
-Hold FF at global route, ps         +5.9           0.0        +7.4       +6.9
-Global route overflow               5              2          4          4
-Detailed route violations           0              not run    not run    0
-Final setup SS / hold FF, ps        +15.1 / +6.6                         +15.9 / +6.3
-Top's own cells (plan's count)      95,637                               73,707
-Layout-added cells                  28,978                               9,339
-==================================  =============  =========  =========  =========
+The record run of sign-off on run 15 then failed its electrical check::
 
-The route-stage design repair inserted 32 buffers in 32 nets in run 15,
+    fail port_buffers: 29 ports meet logic with no buffer or pad between: scan_out[0], scan_out[11], scan_out[12], scan_out[13], scan_out[14] and 24 more
+
+In release 1.0.1 a route-stage buffer sat on every one of these nets. Now
+29 ``scan_out`` nets ran from a tile's ``scan_out`` pin straight to the
+port, and the others only had hold buffers. Run 16 ends each chain on a
+buffer of its own (``BUFx4``), fixed through global placement in the row
+nearest its pin, as the lockup latches are, and kept from repair. It
+reached +14.1 ps at global route and +22.7 ps at the end.
+
+==================================  =============  =========  =========  =========  =========
+Figure                              Release 1.0.1  Run 13     Run 14     Run 15     Run 16
+==================================  =============  =========  =========  =========  =========
+Cells at global route (report)      101,772        80,943     80,085     80,004     79,349
+Setup SS at global route, ps        +12.5          -59.1      -44.1      -38.5      +14.1
+Hold FF at global route, ps         +5.9           0.0        +7.4       +6.9       +3.8
+Global route overflow               5              2          4          4          1
+Detailed route violations           0              not run    not run    0          0
+Final setup SS / hold FF, ps        +15.1 / +6.6                         +15.9      +22.7
+                                                                         / +6.3     / +5.7
+Top's own cells (plan's count)      95,637                               73,707     73,052
+Layout-added cells                  28,978                               9,339      8,700
+==================================  =============  =========  =========  =========  =========
+
+The route-stage design repair inserted 24 buffers in 24 nets in run 16,
 against 18,830 in 17,265 nets in release 1.0.1 (run record layout buffers
-1). Hold buffers rose from 2,296 to 3,469, 2.58% of the top's cell area.
+1). Hold buffers rose from 2,296 to 2,917, 2.18% of the top's cell area,
+and the top's SLVT share from 12.7% to 28.6% of its cells, under the 35%
+limit, as setup repair swapped more cells once the long nets were no
+longer cut into buffered pieces.
 
-Not checked here: sign-off, flat timing and the IR drop of run 15, which
-the record runs of release 1.1 cover.
+Sign-off, flat timing and the IR drop of run 16 are in the record run of
+release 1.1.
