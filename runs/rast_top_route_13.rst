@@ -62,9 +62,10 @@ Layout-added cells                  28,978                               9,339  
 The route-stage design repair inserted 24 buffers in 24 nets in run 16,
 against 18,830 in 17,265 nets in release 1.0.1 (run record layout buffers
 1). Hold buffers rose from 2,296 to 2,917, 2.18% of the top's cell area,
-and the top's SLVT share from 12.7% to 28.6% of its cells, under the 35%
-limit, as setup repair swapped more cells once the long nets were no
-longer cut into buffered pieces.
+and the top's SLVT share from 13.56% to 31.04% of its standard cells
+(``make layout-checks``), under the 35% limit but close to it, as setup
+repair swapped more cells once the long nets were no longer cut into
+buffered pieces. Over the block the share is 16.73%.
 
 Sign-off, flat timing and the IR drop of run 16 are in the record run of
 release 1.1.

@@ -54,4 +54,4 @@ rast_top_route_14,2026-12-25,rast_top,route,-44.1,-56.0,7.4,4,,11178.9,80085,a79
 rast_top_route_15,2026-12-25,rast_top,finish,15.9,0.0,6.3,4,0,11146.1,80005,1d67ef0,flow,"chains start near their scan_in pins; -38.5 ps at global route, +2.5 extracted, +15.6 after the ECO; 73,707 own cells (95,637 in 1.0.1)"
 floorplan_guard_1,2026-12-25,rast_top,floorplan,,,,,,,,b7b08e9,check,"top floorplan stops on stand-in tiles of 84.78 um (channel 1.62 um) and 85.32 um (M6 track 2 nm outside); make tile-pitch fails on a wrong expectation"
 layout_buffers_1,2026-12-25,both,check,,,,,,,,97f3fbd,check,"layout-added cells of 1.0.1 by class and net kind: top 28,978 (16,808 route-stage slew and load buffers on nets that break no kit limit), tile 7,198; 1.1: top 9,339, tile 6,155"
-rast_top_route_16,2026-12-25,rast_top,finish,22.7,0.0,5.7,1,0,11230.2,79350,e78c5f6,flow,"each chain ends on a buffer at its scan_out pin (run 15 failed sign-off's port_buffers on 29 scan_out ports); 73,052 own cells; SLVT 28.6% of the top's cells"
+rast_top_route_16,2026-12-25,rast_top,finish,22.7,0.0,5.7,1,0,11230.2,79350,e78c5f6,flow,"each chain ends on a buffer at its scan_out pin (run 15 failed sign-off's port_buffers on 29 scan_out ports); 73,052 own cells; SLVT 31.04% of the top's standard cells (limit 35%)"

@@ -4,18 +4,18 @@ rast_tile,bench_idle_end_ns,14677.3
 rast_tile,bench_idle_start_ns,13297.3
 rast_tile,bench_load_end_ns,12708.8
 rast_tile,bench_load_start_ns,3095.68
-rast_tile,cell_area_um2,11202.8
-rast_tile,core_area_um2,15494.5
-rast_tile,die_area_um2,16070.7
+rast_tile,cell_area_um2,10787.8
+rast_tile,core_area_um2,14929.3
+rast_tile,die_area_um2,15495
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,2
-rast_tile,hold_slack_ns,0.004671
+rast_tile,hold_slack_ns,0.005528
 rast_tile,period_ns,0.69
-rast_tile,power_mw,42.2851
-rast_tile,setup_slack_ns,0.018642
-rast_tile,synth_cells,63522
+rast_tile,power_mw,43.1317
+rast_tile,setup_slack_ns,0.019357
+rast_tile,synth_cells,58064
 rast_tile,timed_endpoints,58902
-rast_tile,wire_length_um,491236
+rast_tile,wire_length_um,518763
 rast_top,bench_cycles_per_splat,4
 rast_top,bench_idle_end_ns,14677.3
 rast_top,bench_idle_start_ns,13297.3
