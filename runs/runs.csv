@@ -55,3 +55,5 @@ rast_top_route_15,2026-12-25,rast_top,finish,15.9,0.0,6.3,4,0,11146.1,80005,1d67
 floorplan_guard_1,2026-12-25,rast_top,floorplan,,,,,,,,b7b08e9,check,"top floorplan stops on stand-in tiles of 84.78 um (channel 1.62 um) and 85.32 um (M6 track 2 nm outside); make tile-pitch fails on a wrong expectation"
 layout_buffers_1,2026-12-25,both,check,,,,,,,,97f3fbd,check,"layout-added cells of 1.0.1 by class and net kind: top 28,978 (16,808 route-stage slew and load buffers on nets that break no kit limit), tile 7,198; 1.1: top 9,339, tile 6,155"
 rast_top_route_16,2026-12-25,rast_top,finish,22.7,0.0,5.7,1,0,11230.2,79350,e78c5f6,flow,"each chain ends on a buffer at its scan_out pin (run 15 failed sign-off's port_buffers on 29 scan_out ports); 73,052 own cells; SLVT 31.04% of the top's standard cells (limit 35%)"
+signoff_record_4,2026-12-25,both,signoff,19.4,0.0,5.5,,0,10787.8,65478,e78c5f6,record,"whole --record runs on tile route run 10 and top route run 16: SIGNOFF PASS rast_tile (27) and rast_top (29); top setup +32.2, hold +4.9; power 43.13 mW a tile and 421.36 mW for the block (418.46 in 1.0.1); 4,172 and 4,066 s"
+flat_timing_4,2026-12-25,rast_top,finish,12.3,0.0,5.0,,,,,e78c5f6,check,"top route run 16 with tile route run 10; both modes; insertion 447.3 ps and skew 71.7 ps at SS, 302.7 and 50.8 ps at FF"

@@ -21,16 +21,16 @@ rast_top,bench_idle_end_ns,14677.3
 rast_top,bench_idle_start_ns,13297.3
 rast_top,bench_load_end_ns,12708.8
 rast_top,bench_load_start_ns,3095.68
-rast_top,cell_area_um2,12909
-rast_top,core_area_um2,184362
-rast_top,die_area_um2,188134
+rast_top,cell_area_um2,11046.6
+rast_top,core_area_um2,180534
+rast_top,die_area_um2,184271
 rast_top,excepted_endpoints,1772
 rast_top,exceptions,18
-rast_top,hold_slack_ns,0.004908
+rast_top,hold_slack_ns,0.004905
 rast_top,max_delays_ns,15.69
 rast_top,period_ns,0.69
-rast_top,power_mw,418.463
-rast_top,setup_slack_ns,0.022814
-rast_top,synth_cells,66493
+rast_top,power_mw,421.363
+rast_top,setup_slack_ns,0.032177
+rast_top,synth_cells,64643
 rast_top,timed_endpoints,56192
-rast_top,wire_length_um,736966
+rast_top,wire_length_um,715336
