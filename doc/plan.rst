@@ -326,18 +326,19 @@ was built, at SS and FF:
 ======================================  ======  ==================================  ==================  =====================
 Budget                                  Value   Why                                 As built            Run
 ======================================  ======  ==================================  ==================  =====================
-Insertion delay, port to any register   650 ps  requirement                         469.6 and 316.6 ps  clean sign-off 1
+Insertion delay, port to any register   650 ps  requirement                         447.3 and 302.7 ps  flat timing 4
 Top's tree to a tile's clock pin        300 ps  leaves 350 ps inside the tile       see below
-Tile's own tree                         250 ps  one gate and four buffer levels     197.4 to 215.4 and  clean sign-off 1
-                                                                                    123.3 to 143.2 ps
-Skew over the top and all tiles         120 ps  requirement                         70.2 and 55.8 ps    clean sign-off 1
-Skew between neighbouring tiles         30 ps   term and drain hops cross them      13.0 and 10.1 ps    clean sign-off 1
-Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  16.4 and 12.8 ps    clean sign-off 1
+Tile's own tree                         250 ps  one gate and four buffer levels     204.1 to 223.0 and  tile route 10
+                                                                                    125.4 to 143.9 ps
+Skew over the top and all tiles         120 ps  requirement                         71.7 and 50.8 ps    flat timing 4
+Skew between neighbouring tiles         30 ps   term and drain hops cross them      17.3 and 14.8 ps    flat timing 4
+Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  23.6 and 17.5 ps    flat timing 4
 ======================================  ======  ==================================  ==================  =====================
 
 The tile's tree is taken from the tile's final clock report. The other
-rows come from the flat timing check of clean sign-off run 1, which times
-the top with all eight tiles in one session.
+rows come from the flat timing check of the release 1.1 layouts (flat
+timing run 4: tile route run 10 and top route run 16), which times the top
+with all eight tiles in one session.
 
 The top's tree feeds each tile's clock pin early by the tile's own insertion
 delay, which it reads from the tile's timing view, so that the registers of
@@ -375,8 +376,8 @@ Layer       Tile                                                 Top
 ==========  ===================================================  ===================================================
 M1, M2      0.018 um rails on every row                          0.018 um rails on every row of the strip
 M5          0.12 um pairs every 2.7 um                           0.12 um pairs every 5.4 um
-M6          0.288 um pairs every 5.4 um, the supply pins (17     0.288 um pairs every 5.4 um
-            straps of each net)
+M6          0.288 um pairs every 5.4 um, the supply pins (16     0.288 um pairs every 5.4 um
+            straps of each net in 1.1)
 M7                                                               0.544 um pairs every 5.4 um, crossing the tiles'
                                                                  M6 pins
 M8, M9                                                           2.0 um pairs every 6.0 um with 1.0 um spacing;
@@ -403,15 +404,20 @@ regenerated from its layout.
 ============  ==============  ==============  ======  ==================
 Level         VDD             VSS             Limit   Run
 ============  ==============  ==============  ======  ==================
-Tile          0.305%          0.275%          0.5%    clean sign-off 1
-Top           1.16%           1.78%           2.5%    clean sign-off 1
-Sum           1.47%           2.06%           3%
+Tile          0.283%          0.335%          0.5%    sign-off record 4
+Top           1.748%          2.048%          2.5%    sign-off record 4
+Sum           2.03%           2.38%           3%
+Tile, 1.0     0.305%          0.275%          0.5%    clean sign-off 1
+Top, 1.0      1.16%           1.78%           2.5%    clean sign-off 1
 ============  ==============  ==============  ======  ==================
 
 The top's figures are estimates, because the SRAMs' power comes from their
-typical-only abstract. They were taken with each tile drawing its own
-sign-off power (42.29 mW) and 418.5 mW for the block in all, which over
-the die is 2.2 W/mm2. The sum adds each level's worst point, although the
+typical-only abstract. In release 1.1 they were taken with each tile
+drawing its own sign-off power (43.13 mW) and 421.4 mW for the block in
+all, which over the 1.1 die is 2.3 W/mm2. The bump file is regenerated
+from the top's final straps (``make bumps``), and for the 1.1 die it came
+out unchanged, because the M8 and M9 straps keep their pitch from the die
+origin. The sum adds each level's worst point, although the
 two worst points do not coincide.
 
 Scan

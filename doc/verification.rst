@@ -455,6 +455,11 @@ Level          Mutant  Change                                              Answe
                         in every cycle (``rast_pixel_out.sv`` line 48)      (Kept proofs)
 =============  ======  ==================================================  ===================================
 
+The record runs of the release 1.1 layouts (sign-off record run 4) left
+the same survivors: 30 of 30 and 19 of 20 in the tile (99), 30 of 30 and
+17 of 20 at the top (99, 101, 110), with 107 proved equivalent. The gate
+check, its planted fault and the mutant proofs passed again beside them.
+
 Before the directed tiles and the gate check, clean sign-off run 1 left
 three survivors in the tile (23, 24, 99) and five in the top (21, 25, 99,
 101, 110), the same eight that a later clean run of commit 073ae3f left.
