@@ -36,6 +36,7 @@ ci-early: ci-flow
 	  --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-floorplan: ci-flow
+	$(MAKE) tile-pitch
 	$(MAKE) check-floorplan LEVEL=rast_tile BUILD=build/rast_tile
 	DEF=build/rast_top/3_place.def openroad -exit -no_splash -threads 4 \
 	  scripts/check_top_floorplan.tcl
