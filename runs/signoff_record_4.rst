@@ -20,7 +20,10 @@ project's own checks on the same layouts. Both ended in SIGNOFF PASS::
   N/A   record       18 figures were written to runs/signoff.csv, not compared
 
 They are not the release run: that is a clean ``make signoff`` with the
-release bars, which has not run on these layouts yet.
+release bars, which has not run on these layouts yet. The layouts do not
+depend on the thread count. The tile built with 8 threads and the top
+built with 4, as ``make signoff`` builds them, gave final DEF files equal
+byte for byte to those signed off here (tile with 6, top with 8).
 
 A first record run of the top, on top route run 15, was stopped after its
 electrical check failed on 29 ``scan_out`` ports with no buffer (top route
