@@ -57,3 +57,4 @@ layout_buffers_1,2026-12-25,both,check,,,,,,,,97f3fbd,check,"layout-added cells 
 rast_top_route_16,2026-12-25,rast_top,finish,22.7,0.0,5.7,1,0,11230.2,79350,e78c5f6,flow,"each chain ends on a buffer at its scan_out pin (run 15 failed sign-off's port_buffers on 29 scan_out ports); 73,052 own cells; SLVT 31.04% of the top's standard cells (limit 35%)"
 signoff_record_4,2026-12-25,both,signoff,19.4,0.0,5.5,,0,10787.8,65478,e78c5f6,record,"whole --record runs on tile route run 10 and top route run 16: SIGNOFF PASS rast_tile (27) and rast_top (29); top setup +32.2, hold +4.9; power 43.13 mW a tile and 421.36 mW for the block (418.46 in 1.0.1); 4,172 and 4,066 s"
 flat_timing_4,2026-12-25,rast_top,finish,12.3,0.0,5.0,,,,,e78c5f6,check,"top route run 16 with tile route run 10; both modes; insertion 447.3 ps and skew 71.7 ps at SS, 302.7 and 50.8 ps at FF"
+idle_power_5,2026-12-25,rast_top,finish,,,,,,,,e78c5f6,check,"release 1.1 layouts (tile route run 10, top route run 16): idle 6.422 mW against 551.116 mW of standard cells at TT (1.17%); 1.0.1: 6.536 against 605.081 mW"

@@ -87,8 +87,11 @@ their columns (run record tile lanes 1). The 1.1 target of lower
 standard-cell power is therefore missed in sign-off's power check, by
 2.7 mW over the block (387.1 against 384.4 mW without the SRAMs). The
 project's idle-power check, which times the whole block in one session on
-the same workload window, reads 548.8 mW of standard cells at full load
-against 605.1 mW in release 1.0.1 (idle power run 5).
+the same workload window, reads 551.1 mW of standard cells at full load
+against 605.1 mW in release 1.0.1 (idle power run 5). The two checks
+count the tiles differently: sign-off takes each tile's power from the
+tile's own run, while the idle-power check times the eight tile netlists
+in place with the top's activity.
 
 Other checks
 ------------

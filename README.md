@@ -19,75 +19,85 @@ release notes (`doc/release_1.0.1.rst`, `doc/release_1.0.rst`). The routed tile 
 
 ## Status
 
-Release 1.0.1 is signed off. It is built from commit 0c91213, whose
-`make signoff` from a clean checkout with an empty `build/` rebuilt both
-levels from RTL to GDS, ended in SIGNOFF PASS at both under the release
-bars (`signoff run --release`), passed every own check and built and
-checked the hand-off set, in 2 h 57 min (`runs/signoff_clean_2.rst`). It
-changes no RTL, constraint or stage of the flow, and its layouts equal
-those of release 1.0. The release note (`doc/release_1.0.1.rst`) lists
-what changed. Nothing is open: `signoff/pending` is empty.
+Release 1.0.1 is the signed-off release. It is built from commit 0c91213,
+whose `make signoff` from a clean checkout with an empty `build/` rebuilt
+both levels from RTL to GDS, ended in SIGNOFF PASS at both under the
+release bars, passed every own check and built and checked the hand-off
+set, in 2 h 57 min (`runs/signoff_clean_2.rst`, `doc/release_1.0.1.rst`).
+To rebuild it, check out 0c91213, link `build/` to an empty folder and run
+`make signoff`.
 
-A clean `make signoff` of release 1.0 could stop at the top's equivalence
-check. The stage files that guide that proof named the tile without
-defining it, so the proof searched without them, passed in 438 s in one
-run and gave no answer within its 1,800 s budget in a later run of the same
-commit. Release 1.0's sign-off verdicts do not depend on it. The stages are
-now read, and the proof takes 35 to 39 s (`runs/equiv_top_1.rst`).
+This commit holds the work for release 1.1, which keeps the RTL (last RTL
+change 728bae7, `LANES = 8`), the ports, the clocks and every target, and
+takes out cells that answer no function and no limit. Its layouts have
+584,108 placed cells against 658,357 (11.3% fewer), a tile of 176.040 x
+88.020 um (15,495.0 um2, was 16,070.7) and a top of 366.336 x 503.010 um
+(184,270.7 um2, was 188,134.1). The implementation plan, Size, gives the
+changes and the split by level and unit. Both levels passed whole record
+runs of sign-off on these layouts (SIGNOFF PASS, `runs/signoff_record_4.rst`),
+which renewed `runs/signoff.csv`. The clean `make signoff` under the
+release bars has not run on them yet, so release 1.1 is not signed off.
 
-The RTL is frozen at `LANES = 8` (last RTL change 728bae7). Die outlines at
-the freeze, now goals of the locked limits: `rast_tile` 179.280 x 89.640 um
-(16,070.7 um2), `rast_top` 372.816 x 504.630 um (188,134.1 um2).
+Open for release 1.1:
+
+* Standard-cell power at TT in sign-off's power check is higher than
+  1.0.1's: 421.36 mW for the block with its SRAMs against 418.46 mW. The
+  top's own cells fell by 4.1 mW, and each tile rose by 0.84 mW, since the
+  flat lanes have 5.6% more wire. The project's idle-power check reads
+  lower load power than 1.0.1 (551.1 against 605.1 mW).
+* The top's SLVT share is 31.04% of its cells, under the 35% limit but
+  close to it.
+* The clock-gate check in four states fails one run, because the locked
+  testbench checks 1.0.1's closing bounds, one cycle under the
+  specification's (`signoff/pending`, test plan Clock gates in four
+  states). The other eleven runs pass, and the one difference is checked
+  exactly.
+* The hand-off set and the release note of 1.1 follow the clean run.
 
 `make handoff` gathers the hand-off set of both levels in `build/handoff`
-(integration notes, Hand-off views). On the build of clean sign-off run 2,
-a plain timing session on that set alone reads every port slack of the top
-within 0.001 ps of sign-off's, in both modes at SS and FF, and the set's
-eight checks pass (`runs/signoff_clean_2.rst`).
+(integration notes, Hand-off views).
 
-Every figure in the table comes from clean sign-off run 2 on commit
-0c91213: the tile's and the top's sign-off reports, the flow's final
-reports, and the own checks of the same build.
+Every figure in the table comes from the release 1.1 layouts (tile route
+run 10 and top route run 16, commit e78c5f6): the two record runs of
+sign-off, the flow's final reports and the own checks on the same build.
+The figures of release 1.0.1 are in its release note.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, tile | slack >= 0 at SS and FF | func +18.6 ps SS, +180.6 ps FF; shift +4,714.0 ps SS; TNS 0 | tile sign-off |
-| Hold, tile | slack >= 0 at SS and FF | +17.3 ps SS, +4.7 ps FF in both modes; TNS 0 | tile sign-off |
-| Setup, top | slack >= 0 at SS and FF | func +22.8 ps SS, +143.5 ps FF; shift +4,495.8 ps SS; TNS 0 | top sign-off |
-| Hold, top | slack >= 0 at SS and FF | +17.7 ps SS, +4.9 ps FF in both modes; TNS 0 | top sign-off |
-| Port budgets of the top | slack >= 0 | worst output `scan_out[4]` +74.6 ps SS; port skew 17.2 ps SS (limit 34.5) | top sign-off |
-| Flat timing, top and tiles | slack >= 0 | func: setup +13.2 ps SS, hold +5.0 ps FF; shift: setup +3,110.7 ps SS, hold +5.0 ps FF | `make flat-timing` |
-| Flow's final reports | slack >= 0 | tile setup +13.1 ps SS, hold +5.0 ps FF; top setup +15.1 ps SS, hold +6.6 ps FF | flow gate |
+| Setup, tile | slack >= 0 at SS and FF | func +19.4 ps SS, +184.9 ps FF; shift +4,685.7 ps SS; TNS 0 | tile sign-off |
+| Hold, tile | slack >= 0 at SS and FF | +17.9 ps SS, +5.5 ps FF in both modes; TNS 0 | tile sign-off |
+| Setup, top | slack >= 0 at SS and FF | func +32.2 ps SS, +165.3 ps FF; shift +4,511.0 ps SS; TNS 0 | top sign-off |
+| Hold, top | slack >= 0 at SS and FF | +17.2 ps SS, +4.9 ps FF in both modes; TNS 0 | top sign-off |
+| Port budgets of the top | slack >= 0 | worst output `scan_out[39]` +62.4 ps SS; port skew 16.2 ps SS (limit 34.5) | top sign-off |
+| Flat timing, top and tiles | slack >= 0 | func: setup +12.3 ps SS, hold +5.0 ps FF; shift: setup +2,732.1 ps SS, hold +5.0 ps FF | `make flat-timing` |
+| Flow's final reports | slack >= 0 | tile setup +12.3 ps SS, hold +5.7 ps FF; top setup +22.7 ps SS, hold +5.7 ps FF | flow gate |
 | Router violations, DRC | 0 | 0 at both levels; sign-off routing, DRC and LVS pass at both | both sign-offs |
 | Throughput | 4.0 cycles per splat | 4.000 | both sign-offs, bench |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | both sign-offs |
 | Mutants | 85% of 30, 70% of 20 | tile 100% and 95.0%, top 100% and 85.0%; each survivor caught by `make gate-check` or proved by `make mutant-proofs` | both sign-offs, test plan |
-| core_clk insertion, top and tiles | 650 ps | 469.6 ps SS, 316.6 ps FF, both modes | `make flat-timing` |
-| core_clk skew, top and tiles | 120 ps | 70.2 ps SS, 55.8 ps FF, both modes | `make flat-timing` |
-| Neighbouring tiles, tile 0 against boundary | 30 ps | 13.0 and 16.4 ps at SS, 10.1 and 12.8 ps at FF, at most | `make flat-timing` |
-| Tile insertion delay | 250 ps (plan) | 197.4 to 215.4 ps at SS, 123.3 to 143.2 ps at FF | tile flow clock report |
-| Hold buffers | under 7% of cell area | 1.82% tile, 1.50% top, 1.78% block | `make layout-checks` |
-| SLVT | at most 35% of cells | 10.01% tile, 13.56% top, 10.53% block | `make layout-checks` |
-| Tile utilization | 68% | 69.12% at placement | `make layout-checks` |
-| Channels | 10 um or less | 5.40 um rows, 9.96 um columns | `make layout-checks` |
+| core_clk insertion, top and tiles | 650 ps | 447.3 ps SS, 302.7 ps FF, both modes | `make flat-timing` |
+| core_clk skew, top and tiles | 120 ps | 71.7 ps SS, 50.8 ps FF, both modes | `make flat-timing` |
+| Neighbouring tiles, tile 0 against boundary | 30 ps | 17.3 and 23.6 ps at SS, 14.8 and 17.5 ps at FF, at most | `make flat-timing` |
+| Tile insertion delay | 250 ps (plan) | 204.1 to 223.0 ps at SS, 125.4 to 143.9 ps at FF | tile flow clock report |
+| Hold buffers | under 7% of cell area | 1.70% tile, 2.22% top, 1.76% block | `make layout-checks` |
+| SLVT | at most 35% of cells | 14.68% tile, 31.04% top, 16.73% block | `make layout-checks` |
+| Tile utilization | 68% | 68.98% at placement | `make layout-checks` |
+| Channels | 10 um or less | 7.02 um rows, 9.96 um columns | `make layout-checks` |
 | Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift` |
-| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 39 s with its stages read; a swapped gate is found | `make equiv equiv-fault` |
-| Idle clock gates | closed within the specification's bounds | every gate within its bound in 12 of 12 runs | `make gate-check` |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 28 s with its stages read; a swapped gate is found | `make equiv equiv-fault` |
+| Idle clock gates | closed within the specification's bounds | two states: 12 of 12 runs; four states: 11 of 12, reset_core one cycle over the testbench's bound (listed) | `make gate-check gate-check4` |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` |
-| Idle power | 15% of full load | 1.08% (6.536 mW against 605.081 mW of standard cells at TT, workload windows) | `make idle-power` (idle power run 4) |
-| Static IR drop, tile | 0.5% (plan share of 3%) | 0.305% VDD, 0.275% VSS | tile sign-off |
-| Static IR drop, top | 2.5% (plan share of 3%) | 1.16% VDD, 1.78% VSS, tiles at 42.29 mW each | top sign-off |
-| Power at TT, workload | none | tile 42.29 mW; top 418.46 mW with the tiles and SRAMs (estimate) | both sign-offs |
-| Cells, all levels | about 340,000 | 658,357 placed (70,340 a tile, 95,637 in the top) | `make layout-checks` |
+| Idle power | 15% of full load | 1.17% (6.422 mW against 551.116 mW of standard cells at TT, workload windows; 1.0.1: 6.536 against 605.081 mW) | `make idle-power` (idle power run 5) |
+| Static IR drop, tile | 0.5% (plan share of 3%) | 0.283% VDD, 0.335% VSS | tile sign-off |
+| Static IR drop, top | 2.5% (plan share of 3%) | 1.748% VDD, 2.048% VSS, tiles at 43.13 mW each | top sign-off |
+| Power at TT, workload | lower than 1.0.1 (release 1.1) | tile 43.13 mW (42.29); top 421.36 mW with the tiles and SRAMs (418.46), estimate; not met | both sign-offs |
+| Cells, all levels | about 340,000; 592,000 or fewer (release 1.1) | 584,108 placed (63,882 a tile, 73,052 in the top) | `scripts/count_units.py` |
+| Die | under 1.0.1's (release 1.1) | tile 15,495.0 um2, top 184,270.7 um2 | both sign-offs |
 
 The cell count is well above the requirements' estimate, with `LANES = 8`
 kept for the throughput requirement. The implementation plan, Size, gives
 the split by level and unit and the reasons.
-
-The project's idle-power check and sign-off read full-load power
-differently (`runs/idle_power_3.rst`). Against sign-off's standard-cell
-power of the workload the idle share is 1.70%.
 
 ## Building and testing
 
