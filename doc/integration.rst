@@ -5,7 +5,9 @@ These notes are for the team that places ``rast_top`` in the SoC. The SoC
 carries two copies, one for each eye. Each is a hard macro of 372.816 x
 504.630 um with its own clock trees below ``core_clk`` and ``apb_clk``, and
 holds eight routed ``rast_tile`` instances and ten SRAMs. Both levels are
-signed off (clean sign-off run 1).
+signed off (clean sign-off run 1). These notes describe release 1.0.1. The
+layouts of release 1.1 are smaller (366.336 x 503.010 um) and are described
+here once their clean sign-off run and hand-off set exist.
 
 Every measured figure that these notes rely on stands once, in the table at
 the end, with the run that gave it. The text refers to its rows by name.

@@ -49,6 +49,12 @@ Level             Width (um)        Height (um)       Area (um2)
 ``rast_top``      372.816           504.630           188,134.1
 ================  ================  ================  ===============
 
+Release 1.1 keeps these outlines as the largest allowed and fits both
+levels to their cells: the tile to 176.040 x 88.020 um (15,495.0 um2) and
+the top to 366.336 x 503.010 um (184,270.7 um2). The tile's height must
+also suit the top's tile rows, as the implementation plan's Floorplan
+section explains.
+
 Splat record
 ------------
 
