@@ -55,7 +55,7 @@ Decision
 --------
 
 The tile is synthesized flat from here on. At its fitted outline (318
-rows, tile route run 10) the final tile has 64,075 cells against 70,340
+rows, tile route run 10) the final tile has 63,882 cells against 70,340
 in release 1.0.1, counted as in the plan's size table.
 
 What was not checked
