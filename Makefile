@@ -25,7 +25,7 @@ ifeq ($(LEVEL),rast_top)
 COMMON += build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_ss.lib
 endif
 
-.PHONY: synth floorplan pdn place cts route eco finish gds views check-floorplan image \
+.PHONY: synth floorplan pdn place cts route eco power finish gds views check-floorplan image \
         rtl-files tile-place top-place tile-picture tile-routed-picture clean-level FORCE
 
 synth: $(BUILD)/synth.v
@@ -35,6 +35,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_1_eco.odb
+power: $(BUILD)/5_2_power.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(LEVEL).lef
@@ -53,7 +54,12 @@ ROUTE_THREADS ?= 8
 ECO_rast_tile := 1
 ECO_rast_top := 1
 ECO ?= $(ECO_$(LEVEL))
-FINISH_INPUT := $(if $(filter 1,$(ECO)),5_1_eco,5_route)
+# The power stage then takes cells off the low threshold voltages where
+# timing allows
+POWER_rast_tile := 1
+POWER_rast_top := 1
+POWER ?= $(POWER_$(LEVEL))
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(POWER)),5_2_power,5_1_eco),5_route)
 export FINISH_INPUT
 
 tile-place:
@@ -102,6 +108,10 @@ $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/5_route.odb $(COMMON) $(TIMED_STAGE_FILES) \
 	  flow/eco.tcl $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl tools/hooks/eco.tcl)
 
+$(STAMPS)/power: $(BUILD)/5_1_eco.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $(BUILD)/5_1_eco.odb $(COMMON) $(TIMED_STAGE_FILES) \
+	  flow/power.tcl $(wildcard flow/$(LEVEL)/power.tcl)
+
 $(STAMPS)/finish: $(BUILD)/$(FINISH_INPUT).odb FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(FINISH_INPUT)" $(BUILD)/$(FINISH_INPUT).odb $(COMMON) $(TIMED_STAGE_FILES) \
 	  flow/finish.tcl flow/final_timing.tcl scripts/check_fill.tcl $(wildcard flow/$(LEVEL)/finish.tcl tools/hooks/finish.tcl)
@@ -137,6 +147,10 @@ $(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def $(BUILD)/5_1_eco.rpt: THREADS = $(ROUT
 $(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def $(BUILD)/5_1_eco.rpt &: $(STAMPS)/eco $(BUILD)/5_route.odb
 	$(call run_router,eco)
 	@head -11 $(BUILD)/5_1_eco.rpt; tail -3 $(BUILD)/5_1_eco.rpt
+
+$(BUILD)/5_2_power.odb $(BUILD)/5_2_power.def $(BUILD)/5_2_power.rpt &: $(STAMPS)/power $(BUILD)/5_1_eco.odb
+	$(call run_router,power)
+	@head -11 $(BUILD)/5_2_power.rpt; grep '^power' $(BUILD)/5_2_power.rpt
 
 # Final slack comes from one session a corner, since the port budgets take
 # a single reference pin for all loaded corners
