@@ -1,12 +1,16 @@
 # Power stage: cells off the critical paths of the routed, extracted layout
 # move to the regular threshold voltage (RVT). An RVT cell has the footprint
 # and pins of its LVT and SLVT flavours and differs only in the threshold
-# implant, so the wiring stays as routed. At TT an SLVT scan flop draws about
-# 2.6 times the internal power of its RVT flavour and an LVT one 1.5 times.
+# implant, so the wiring stays as routed. It is slower and draws less
+# internal and leakage power.
 #
 # A swap stands only where every endpoint keeps its setup and hold slack
 # above a guard each (or, already below it, loses none), and no slew,
-# capacitance or fanout limit breaks. Cells are taken in batches,
+# capacitance or fanout limit breaks. Cells on the paths from and to the
+# level's data ports keep their flavour: they make the level's timing views,
+# which the level above was built against, and this stage, with both
+# corners loaded, reads their port budgets differently from the final
+# timing of one corner a session. Cells are taken in batches,
 # and a batch that fails is split until the cells that fail are found.
 set input $::env(BUILD)/5_1_eco.odb
 set ::clock_tree_built 1
@@ -19,6 +23,8 @@ set power_setup_uncertainty {}
 set power_hold_uncertainty {}
 set power_batch 256
 set power_try_slack 2
+# Ports whose paths may change: the scan enable reaches every flop
+set power_free_ports {scan_en}
 source flow/$level/power.tcl
 if {$power_setup_uncertainty eq {} || $power_hold_uncertainty eq {}} {
   error "power: flow/$level/power.tcl sets no setup or hold uncertainty"
@@ -36,8 +42,66 @@ set report $build/5_2_power_before.rpt
 set stage "5_2_power, routed and extracted, before the swaps"
 source scripts/stage_report.tcl
 
-# Candidates: LVT and SLVT cells that drive no clock net and are not held
+# Registers, latches, clock gates and macros end a port path
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+
+# Cells on port paths: forward from each data input to the first registers,
+# and back from each output to the last ones, registers included
+proc port_path_cells {free_ports} {
+  set block [ord::get_db_block]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[lsearch -exact $free_ports [$bterm getName]] >= 0 || $net eq "NULL"
+        || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  set cells [dict create]
+  foreach {direction nets} [list forward $forward backward $backward] {
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        dict set cells [$inst getName] 1
+        if {[is_sequential $inst]} {
+          continue
+        }
+        foreach next [$inst getITerms] {
+          set next_net [$next getNet]
+          if {$next_net ne "NULL" && ($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal])} {
+            lappend nets $next_net
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Candidates: LVT and SLVT cells that drive no clock net, are not held and
+# lie on no port path
 set block [ord::get_db_block]
+set port_cells [port_path_cells $power_free_ports]
+set on_port_paths 0
 set groups {flop_SL flop_L logic_SL logic_L}
 foreach group $groups {
   set candidates($group) {}
@@ -52,6 +116,10 @@ foreach inst [$block getInsts] {
     incr held
     continue
   }
+  if {[dict exists $port_cells [$inst getName]]} {
+    incr on_port_paths
+    continue
+  }
   set clock_driver 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -63,7 +131,7 @@ foreach inst [$block getInsts] {
     incr held
     continue
   }
-  set kind [expr {[string match SDF* $base] || [string match DFF* $base] ? "flop" : "logic"}]
+  set kind [expr {[regexp {^(SDF|DFF|DHL|DLL)} $base] ? "flop" : "logic"}]
   lappend candidates(${kind}_$flavour) [list [sta::find_instance [$inst getName]] $master ${base}_ASAP7_75t_R]
 }
 
@@ -194,6 +262,7 @@ set stage "5_2_power, routed and extracted"
 source scripts/stage_report.tcl
 set fp [open $report a]
 puts $fp "power cells held (clock network, dont_touch) $held"
+puts $fp "power cells on port paths [dict size $port_cells], of them LVT or SLVT $on_port_paths"
 foreach line $summary {
   puts $fp "power $line"
 }
