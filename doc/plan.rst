@@ -84,26 +84,26 @@ Size
 
 The requirements estimated about 38,000 cells for a tile and 35,000 for the
 top's own logic, about 340,000 placed cells in all. The frozen RTL (728bae7,
-``LANES = 8``) comes to 584,108 placed cells in release 1.1, 1.72 times
+``LANES = 8``) comes to 584,628 placed cells in release 1.1, 1.72 times
 that. Nothing was padded or cut to move the count.
 
 =====================  ==========  ==========  ==========  ==========  ==========
 Level                  Estimate    Synthesis   Placement   Final       Final, 1.0
 =====================  ==========  ==========  ==========  ==========  ==========
 ``rast_tile``, one     38,000      58,064      59,927      63,882      70,340
-``rast_top``, own      35,000      64,643      69,516      73,052      95,637
-Eight tiles and top    340,000     529,155     548,932     584,108     658,357
+``rast_top``, own      35,000      64,643      69,716      73,572      95,637
+Eight tiles and top    340,000     529,155     549,132     584,628     658,357
 =====================  ==========  ==========  ==========  ==========  ==========
 
 Counts are standard cells without tap cells and without the 18 macros.
 Synthesis figures are the synthesis cell counts. Placement and final
 figures are the stage reports' ``cells`` lines less the tap cells (1,596 in
 a tile, 6,298 in the top), so the tile's reports read 61,523 and 65,478 and
-the top's 75,814 and 79,350. The 1.1 figures come from tile route run 10
-and top route run 16, and the 1.0 figures from clean sign-off run 1 (the
+the top's 76,014 and 79,870. The 1.1 figures come from tile route runs 10
+and 11, which hold the same cells, and top route run 17, and the 1.0 figures from clean sign-off run 1 (the
 layouts of releases 1.0 and 1.0.1).
 
-Release 1.1 took out 74,249 cells (11.3%) with three changes, all outside
+Release 1.1 took out 73,729 cells (11.2%) with three changes, all outside
 the RTL:
 
 * Lanes flat in synthesis. Keeping each lane as one module cost 5,458
@@ -149,24 +149,24 @@ Tile                                              58,064      14,492      63,882
 Top unit                                          Synthesis   Flops       Final       Added by
                                                                                       layout
 ================================================  ==========  ==========  ==========  ==========
-``rast_front``, splat input                       1,268       375         2,838       1,727
-``rast_front``, list buffer, without SRAMs        1,552       512         1,707       152
-``rast_front``, feeders, weight lookup and term   35,034      5,994       38,718      3,531
+``rast_front``, splat input                       1,268       375         3,106       1,982
+``rast_front``, list buffer, without SRAMs        1,552       512         1,718       165
+``rast_front``, feeders, weight lookup and term   35,034      5,994       38,505      3,350
 decode
-``rast_front``, other                             91          20          137         46
-``rast_back``, resolve                            19,103      2,419       19,868      1,042
-``rast_back``, pixel output                       2,899       782         3,298       422
-``rast_back``, drain receiver and other           860         398         1,426       542
-``rast_regs``                                     2,111       532         2,491       475
-``rast_reset``                                    33          18          64          31
-Top level (term entry registers and tile clock    1,625       592         2,060       585
+``rast_front``, other                             91          20          123         33
+``rast_back``, resolve                            19,103      2,419       19,957      1,138
+``rast_back``, pixel output                       2,899       782         3,365       489
+``rast_back``, drain receiver and other           860         398         1,684       800
+``rast_regs``                                     2,111       532         2,530       520
+``rast_reset``                                    33          18          47          16
+Top level (term entry registers and tile clock    1,625       592         2,082       600
 enables)
-Not traced to a unit                              67          0           445         147
-``rast_top`` own logic                            64,643      11,642      73,052      8,700
+Not traced to a unit                              67          0           455         157
+``rast_top`` own logic                            64,643      11,642      73,572      9,250
 ================================================  ==========  ==========  ==========  ==========
 
 Both tables come from the synthesized and final netlists of tile route run
-10 and top route run 16, counted by ``scripts/count_units.py`` (``python3
+11 and top route run 17, counted by ``scripts/count_units.py`` (``python3
 scripts/count_units.py NETLIST LEVEL``). The script prints each RTL unit and
 then the rows above. A row of the top may join two units, as the row
 ``rast_front``, other, joins the front's own cells and its feeder clock
@@ -201,11 +201,11 @@ Part of the count still comes from flow settings rather than function:
   and the top's synthesized logic 12,643, 6,630 of them at a flop.
 * Layout buffers. The layout adds 6,155 cells to a tile (2,409 hold
   buffers, 1,253 repair buffers, 1,050 slew and load buffers, 880 port
-  buffers and 563 clock buffers) and 8,700 to the top (4,546 repair
-  buffers, 2,917 hold buffers, 626 clock buffers, 447 port buffers, 100
+  buffers and 563 clock buffers) and 9,250 to the top (4,674 repair
+  buffers, 3,428 hold buffers, 540 clock buffers, 447 port buffers, 97
   slew and load buffers and 64 lockup latches), counted by
-  ``scripts/buffer_classes.py`` in the final netlists of tile route run 10
-  and top route run 16. Each class is traced to the call that placed it in
+  ``scripts/buffer_classes.py`` in the final netlists of tile route run 11
+  and top route run 17. Each class is traced to the call that placed it in
   the run record layout buffers 1.
 
 Floorplan
@@ -326,18 +326,18 @@ was built, at SS and FF:
 ======================================  ======  ==================================  ==================  =====================
 Budget                                  Value   Why                                 As built            Run
 ======================================  ======  ==================================  ==================  =====================
-Insertion delay, port to any register   650 ps  requirement                         447.3 and 302.7 ps  flat timing 4
+Insertion delay, port to any register   650 ps  requirement                         473.6 and 322.5 ps  flat timing 5
 Top's tree to a tile's clock pin        300 ps  leaves 350 ps inside the tile       see below
 Tile's own tree                         250 ps  one gate and four buffer levels     204.1 to 223.0 and  tile route 10
                                                                                     125.4 to 143.9 ps
-Skew over the top and all tiles         120 ps  requirement                         71.7 and 50.8 ps    flat timing 4
-Skew between neighbouring tiles         30 ps   term and drain hops cross them      17.3 and 14.8 ps    flat timing 4
-Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  23.6 and 17.5 ps    flat timing 4
+Skew over the top and all tiles         120 ps  requirement                         61.3 and 61.9 ps    flat timing 5
+Skew between neighbouring tiles         30 ps   term and drain hops cross them      23.0 and 20.0 ps    flat timing 5
+Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  16.8 and 8.5 ps     flat timing 5
 ======================================  ======  ==================================  ==================  =====================
 
 The tile's tree is taken from the tile's final clock report. The other
 rows come from the flat timing check of the release 1.1 layouts (flat
-timing run 4: tile route run 10 and top route run 16), which times the top
+timing run 5: tile route run 11 and top route run 17), which times the top
 with all eight tiles in one session.
 
 The top's tree feeds each tile's clock pin early by the tile's own insertion
@@ -357,6 +357,33 @@ For hold, each output must change no sooner than 40 ps after the clock (an
 output delay of -40 ps at the minimum), so that the receiver, 30 ps of
 neighbour skew and the 8 ps hold uncertainty included, keeps a margin. Hold
 repair stays inside the tiles, where there is room for buffers.
+
+Threshold voltages and power
+----------------------------
+
+Synthesis maps to LVT and RVT, with LVT first, and the layout's repair may
+take SLVT where a path needs it. No repair step takes a cell back to a
+higher threshold once its path has slack, so the layouts kept many LVT and
+SLVT cells that their paths do not need. At TT, where power is judged,
+such a cell draws more internal and leakage power than its RVT flavour.
+
+The power stage (``flow/power.tcl``) runs on the routed, extracted layout
+of each level after the ECO stage. It moves LVT and SLVT cells to RVT, and
+SLVT cells that cannot take RVT to LVT, as long as every path keeps 15 ps
+of setup slack and 7 ps of hold slack above the constraints' uncertainty
+(or, below that already, loses none) and no slew, capacitance or fanout
+limit breaks. The three flavours of a cell share footprint and pins, so
+the wiring stays. Cells of the clock network, ``dont_touch`` cells and
+cells on the paths of the level's data ports keep their flavour: the port
+paths make the tile's timing views, against which the top is built.
+
+In release 1.1 the stage moved 9,513 cells of a tile and 15,219 of the top
+to RVT and 2,032 and 1,491 from SLVT to LVT (tile route run 11, top route
+run 17). The tile's sign-off power fell from 43.13 to 42.45 mW, and the
+top's own standard cells draw 40.50 mW (42.07 in top route run 16, which
+had no power stage, and 46.15 in release 1.0.1), in the record runs of
+sign-off (sign-off record 5). The run record power stage 1 gives
+the trials and where the tile's power goes.
 
 Power grid and IR drop
 ----------------------
@@ -404,17 +431,17 @@ regenerated from its layout.
 ============  ==============  ==============  ======  ==================
 Level         VDD             VSS             Limit   Run
 ============  ==============  ==============  ======  ==================
-Tile          0.283%          0.335%          0.5%    sign-off record 4
-Top           1.748%          2.048%          2.5%    sign-off record 4
-Sum           2.03%           2.38%           3%
+Tile          0.282%          0.333%          0.5%    sign-off record 5
+Top           1.721%          2.016%          2.5%    sign-off record 5
+Sum           2.00%           2.35%           3%
 Tile, 1.0     0.305%          0.275%          0.5%    clean sign-off 1
 Top, 1.0      1.16%           1.78%           2.5%    clean sign-off 1
 ============  ==============  ==============  ======  ==================
 
 The top's figures are estimates, because the SRAMs' power comes from their
 typical-only abstract. In release 1.1 they were taken with each tile
-drawing its own sign-off power (43.13 mW) and 421.4 mW for the block in
-all, which over the 1.1 die is 2.3 W/mm2. The bump file is regenerated
+drawing its own sign-off power (42.45 mW) and 414.3 mW for the block in
+all, which over the 1.1 die is 2.2 W/mm2. The bump file is regenerated
 from the top's final straps (``make bumps``), and for the 1.1 die it came
 out unchanged, because the M8 and M9 straps keep their pitch from the die
 origin. The sum adds each level's worst point, although the

@@ -58,3 +58,8 @@ rast_top_route_16,2026-12-25,rast_top,finish,22.7,0.0,5.7,1,0,11230.2,79350,e78c
 signoff_record_4,2026-12-25,both,signoff,19.4,0.0,5.5,,0,10787.8,65478,e78c5f6,record,"whole --record runs on tile route run 10 and top route run 16: SIGNOFF PASS rast_tile (27) and rast_top (29); top setup +32.2, hold +4.9; power 43.13 mW a tile and 421.36 mW for the block (418.46 in 1.0.1); 4,172 and 4,066 s"
 flat_timing_4,2026-12-25,rast_top,finish,12.3,0.0,5.0,,,,,e78c5f6,check,"top route run 16 with tile route run 10; both modes; insertion 447.3 ps and skew 71.7 ps at SS, 302.7 and 50.8 ps at FF"
 idle_power_5,2026-12-25,rast_top,finish,,,,,,,,e78c5f6,check,"release 1.1 layouts (tile route run 10, top route run 16): idle 6.422 mW against 551.116 mW of standard cells at TT (1.17%); 1.0.1: 6.536 against 605.081 mW"
+power_stage_1,2026-12-26,rast_tile,power,13.4,0.0,5.25,,0,10834.3,65478,f1947f3,trial,"power stage on the ECO checkpoint of tile route run 10, hold floor 5 ps and no guard: final FF hold +5.25 ps on term_out_data flops moved from LVT to RVT; with a 7 ps hold guard +5.49 ps; both replaced by run 11"
+rast_tile_route_11,2026-12-26,rast_tile,finish,13.4,0.0,5.4,0,0,10834.3,65478,00d63f8,flow,"power stage on route run 10's ECO checkpoint, port paths kept: 9,513 cells to RVT and 2,032 from SLVT to LVT; SLVT 9,379 to 4,981 cells; sign-off power 42.45 mW (43.13)"
+rast_top_route_17,2026-12-26,rast_top,finish,18.4,0.0,9.4,1,0,11229.3,79870,00d63f8,flow,"top on the views of tile route run 11, same synthesis as run 16 but another placement; power stage: 15,219 cells to RVT and 1,491 from SLVT to LVT; SLVT 8.36% of the top's cells (31.04% in run 16); 73,572 own cells"
+signoff_record_5,2026-12-26,both,signoff,13.9,0.0,5.5,,0,10787.8,65478,00d63f8,record,"whole --record runs on tile route run 11 and top route run 17: SIGNOFF PASS rast_tile (27) and rast_top (29); tile setup +16.2, top +13.9 ps SS; power 42.45 mW a tile and 414.30 mW for the block (418.46 in 1.0.1); 3,685 s and 3,745 s"
+flat_timing_5,2026-12-26,rast_top,finish,8.0,0.0,5.9,,,,,00d63f8,check,"top route run 17 with tile route run 11; both modes; func setup +8.0 ps SS (APB to core register path), hold +5.9 ps FF; insertion 473.6 and 322.5 ps, skew 61.3 and 61.9 ps, neighbours 23.0 and 20.0 ps, boundary 16.8 and 8.5 ps"

@@ -30,23 +30,22 @@ To rebuild it, check out 0c91213, link `build/` to an empty folder and run
 This commit holds the work for release 1.1, which keeps the RTL (last RTL
 change 728bae7, `LANES = 8`), the ports, the clocks and every target, and
 takes out cells that answer no function and no limit. Its layouts have
-584,108 placed cells against 658,357 (11.3% fewer), a tile of 176.040 x
+584,628 placed cells against 658,357 (11.2% fewer), a tile of 176.040 x
 88.020 um (15,495.0 um2, was 16,070.7) and a top of 366.336 x 503.010 um
-(184,270.7 um2, was 188,134.1). The implementation plan, Size, gives the
-changes and the split by level and unit. Both levels passed whole record
-runs of sign-off on these layouts (SIGNOFF PASS, `runs/signoff_record_4.rst`),
-which renewed `runs/signoff.csv`. The clean `make signoff` under the
-release bars has not run on them yet, so release 1.1 is not signed off.
+(184,270.7 um2, was 188,134.1), and the block draws 414.30 mW at TT on the
+workload against 418.46 mW. A power stage after the ECO moves cells with
+slack to RVT (implementation plan, Threshold voltages and power). The
+plan's Size section gives the changes and the split by level and unit.
+Both levels passed whole record runs of sign-off on these layouts
+(SIGNOFF PASS, `runs/signoff_record_5.rst`), which renewed
+`runs/signoff.csv`. The clean `make signoff` under the release bars has
+not run on them yet, so release 1.1 is not signed off.
 
 Open for release 1.1:
 
-* Standard-cell power at TT in sign-off's power check is higher than
-  1.0.1's: 421.36 mW for the block with its SRAMs against 418.46 mW. The
-  top's own cells fell by 4.1 mW, and each tile rose by 0.84 mW, since the
-  flat lanes have 5.6% more wire. The project's idle-power check reads
-  lower load power than 1.0.1 (551.1 against 605.1 mW).
-* The top's SLVT share is 31.04% of its cells, under the 35% limit but
-  close to it.
+* A tile alone draws 42.45 mW in sign-off's power check, 0.4% more than
+  in 1.0.1 (42.29 mW), since the flat lanes have 5.6% more wire. The
+  block as a whole draws 1.0% less.
 * The clock-gate check in four states fails one run, because the locked
   testbench checks 1.0.1's closing bounds, one cycle under the
   specification's (`signoff/pending`, test plan Clock gates in four
@@ -58,41 +57,41 @@ Open for release 1.1:
 (integration notes, Hand-off views).
 
 Every figure in the table comes from the release 1.1 layouts (tile route
-run 10 and top route run 16, commit e78c5f6): the two record runs of
+run 11 and top route run 17, commit 00d63f8): the two record runs of
 sign-off, the flow's final reports and the own checks on the same build.
 The figures of release 1.0.1 are in its release note.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, tile | slack >= 0 at SS and FF | func +19.4 ps SS, +184.9 ps FF; shift +4,685.7 ps SS; TNS 0 | tile sign-off |
-| Hold, tile | slack >= 0 at SS and FF | +17.9 ps SS, +5.5 ps FF in both modes; TNS 0 | tile sign-off |
-| Setup, top | slack >= 0 at SS and FF | func +32.2 ps SS, +165.3 ps FF; shift +4,511.0 ps SS; TNS 0 | top sign-off |
-| Hold, top | slack >= 0 at SS and FF | +17.2 ps SS, +4.9 ps FF in both modes; TNS 0 | top sign-off |
-| Port budgets of the top | slack >= 0 | worst output `scan_out[39]` +62.4 ps SS; port skew 16.2 ps SS (limit 34.5) | top sign-off |
-| Flat timing, top and tiles | slack >= 0 | func: setup +12.3 ps SS, hold +5.0 ps FF; shift: setup +2,732.1 ps SS, hold +5.0 ps FF | `make flat-timing` |
-| Flow's final reports | slack >= 0 | tile setup +12.3 ps SS, hold +5.7 ps FF; top setup +22.7 ps SS, hold +5.7 ps FF | flow gate |
+| Setup, tile | slack >= 0 at SS and FF | func +16.2 ps SS, +183.3 ps FF; shift +4,685.7 ps SS; TNS 0 | tile sign-off |
+| Hold, tile | slack >= 0 at SS and FF | +20.1 ps SS, +5.5 ps FF in both modes; TNS 0 | tile sign-off |
+| Setup, top | slack >= 0 at SS and FF | func +13.9 ps SS, +134.8 ps FF; shift +4,481.3 ps SS; TNS 0 | top sign-off |
+| Hold, top | slack >= 0 at SS and FF | +21.3 ps SS, +6.1 ps FF in both modes; TNS 0 | top sign-off |
+| Port budgets of the top | slack >= 0 | worst output `scan_out[7]` +74.6 ps SS; port skew 12.2 ps SS, 19.8 ps FF (limit 34.5) | top sign-off |
+| Flat timing, top and tiles | slack >= 0 | func: setup +8.0 ps SS, hold +5.9 ps FF; shift: setup +3,245.8 ps SS, hold +5.9 ps FF | `make flat-timing` |
+| Flow's final reports | slack >= 0 | tile setup +13.4 ps SS, hold +5.4 ps FF; top setup +18.4 ps SS, hold +9.4 ps FF | flow gate |
 | Router violations, DRC | 0 | 0 at both levels; sign-off routing, DRC and LVS pass at both | both sign-offs |
 | Throughput | 4.0 cycles per splat | 4.000 | both sign-offs, bench |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | both sign-offs |
 | Mutants | 85% of 30, 70% of 20 | tile 100% and 95.0%, top 100% and 85.0%; each survivor caught by `make gate-check` or proved by `make mutant-proofs` | both sign-offs, test plan |
-| core_clk insertion, top and tiles | 650 ps | 447.3 ps SS, 302.7 ps FF, both modes | `make flat-timing` |
-| core_clk skew, top and tiles | 120 ps | 71.7 ps SS, 50.8 ps FF, both modes | `make flat-timing` |
-| Neighbouring tiles, tile 0 against boundary | 30 ps | 17.3 and 23.6 ps at SS, 14.8 and 17.5 ps at FF, at most | `make flat-timing` |
+| core_clk insertion, top and tiles | 650 ps | 473.6 ps SS, 322.5 ps FF, both modes | `make flat-timing` |
+| core_clk skew, top and tiles | 120 ps | 61.3 ps SS, 61.9 ps FF, both modes | `make flat-timing` |
+| Neighbouring tiles, tile 0 against boundary | 30 ps | 23.0 and 16.8 ps at SS, 20.0 and 8.5 ps at FF, at most | `make flat-timing` |
 | Tile insertion delay | 250 ps (plan) | 204.1 to 223.0 ps at SS, 125.4 to 143.9 ps at FF | tile flow clock report |
-| Hold buffers | under 7% of cell area | 1.70% tile, 2.22% top, 1.76% block | `make layout-checks` |
-| SLVT | at most 35% of cells | 14.68% tile, 31.04% top, 16.73% block | `make layout-checks` |
+| Hold buffers | under 7% of cell area | 1.70% tile, 2.63% top, 1.81% block | `make layout-checks` |
+| SLVT | at most 35% of cells | 7.80% tile, 8.36% top, 7.87% block | `make layout-checks` |
 | Tile utilization | 68% | 68.98% at placement | `make layout-checks` |
 | Channels | 10 um or less | 7.02 um rows, 9.96 um columns | `make layout-checks` |
 | Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift` |
-| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 28 s with its stages read; a swapped gate is found | `make equiv equiv-fault` |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 30 s with its stages read; a swapped gate is found | `make equiv equiv-fault` |
 | Idle clock gates | closed within the specification's bounds | two states: 12 of 12 runs; four states: 11 of 12, reset_core one cycle over the testbench's bound (listed) | `make gate-check gate-check4` |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` |
 | Idle power | 15% of full load | 1.17% (6.422 mW against 551.116 mW of standard cells at TT, workload windows; 1.0.1: 6.536 against 605.081 mW) | `make idle-power` (idle power run 5) |
-| Static IR drop, tile | 0.5% (plan share of 3%) | 0.283% VDD, 0.335% VSS | tile sign-off |
-| Static IR drop, top | 2.5% (plan share of 3%) | 1.748% VDD, 2.048% VSS, tiles at 43.13 mW each | top sign-off |
-| Power at TT, workload | lower than 1.0.1 (release 1.1) | tile 43.13 mW (42.29); top 421.36 mW with the tiles and SRAMs (418.46), estimate; not met | both sign-offs |
-| Cells, all levels | about 340,000; 592,000 or fewer (release 1.1) | 584,108 placed (63,882 a tile, 73,052 in the top) | `scripts/count_units.py` |
+| Static IR drop, tile | 0.5% (plan share of 3%) | 0.282% VDD, 0.333% VSS | tile sign-off |
+| Static IR drop, top | 2.5% (plan share of 3%) | 1.721% VDD, 2.016% VSS, tiles at 42.45 mW each | top sign-off |
+| Power at TT, workload | lower than 1.0.1 (release 1.1) | block 414.30 mW with the tiles and SRAMs (418.46), estimate; tile alone 42.45 mW (42.29) | both sign-offs |
+| Cells, all levels | about 340,000; 592,000 or fewer (release 1.1) | 584,628 placed (63,882 a tile, 73,572 in the top) | `scripts/count_units.py` |
 | Die | under 1.0.1's (release 1.1) | tile 15,495.0 um2, top 184,270.7 um2 | both sign-offs |
 
 The cell count is well above the requirements' estimate, with `LANES = 8`
