@@ -63,3 +63,4 @@ rast_tile_route_11,2026-12-26,rast_tile,finish,13.4,0.0,5.4,0,0,10834.3,65478,00
 rast_top_route_17,2026-12-26,rast_top,finish,18.4,0.0,9.4,1,0,11229.3,79870,00d63f8,flow,"top on the views of tile route run 11, same synthesis as run 16 but another placement; power stage: 15,219 cells to RVT and 1,491 from SLVT to LVT; SLVT 8.36% of the top's cells (31.04% in run 16); 73,572 own cells"
 signoff_record_5,2026-12-26,both,signoff,13.9,0.0,5.5,,0,10787.8,65478,00d63f8,record,"whole --record runs on tile route run 11 and top route run 17: SIGNOFF PASS rast_tile (27) and rast_top (29); tile setup +16.2, top +13.9 ps SS; power 42.45 mW a tile and 414.30 mW for the block (418.46 in 1.0.1); 3,685 s and 3,745 s"
 flat_timing_5,2026-12-26,rast_top,finish,8.0,0.0,5.9,,,,,00d63f8,check,"top route run 17 with tile route run 11; both modes; func setup +8.0 ps SS (APB to core register path), hold +5.9 ps FF; insertion 473.6 and 322.5 ps, skew 61.3 and 61.9 ps, neighbours 23.0 and 20.0 ps, boundary 16.8 and 8.5 ps"
+idle_power_6,2026-12-26,rast_top,finish,,,,,,,,00d63f8,check,"release 1.1 layouts with the power stage (tile route run 11, top route run 17): idle 5.570 mW against 540.673 mW of standard cells at TT (1.03%); 1.0.1: 6.536 against 605.081 mW"

@@ -87,10 +87,10 @@ The figures of release 1.0.1 are in its release note.
 | Idle clock gates | closed within the specification's bounds | two states: 12 of 12 runs; four states: 11 of 12, reset_core one cycle over the testbench's bound (listed) | `make gate-check gate-check4` |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` |
-| Idle power | 15% of full load | 1.17% (6.422 mW against 551.116 mW of standard cells at TT, workload windows; 1.0.1: 6.536 against 605.081 mW) | `make idle-power` (idle power run 5) |
+| Idle power | 15% of full load | 1.03% (5.570 mW against 540.673 mW of standard cells at TT, workload windows; 1.0.1: 6.536 against 605.081 mW) | `make idle-power` (idle power run 6) |
 | Static IR drop, tile | 0.5% (plan share of 3%) | 0.282% VDD, 0.333% VSS | tile sign-off |
 | Static IR drop, top | 2.5% (plan share of 3%) | 1.721% VDD, 2.016% VSS, tiles at 42.45 mW each | top sign-off |
-| Power at TT, workload | lower than 1.0.1 (release 1.1) | block 414.30 mW with the tiles and SRAMs (418.46), estimate; tile alone 42.45 mW (42.29) | both sign-offs |
+| Power at TT, workload | lower than 1.0.1 (release 1.1) | sign-off: block 414.30 mW with the tiles and SRAMs (418.46), estimate; tile alone 42.45 mW (42.29). Idle-power check: 540.673 mW of standard cells at load (605.081) | both sign-offs, `make idle-power` |
 | Cells, all levels | about 340,000; 592,000 or fewer (release 1.1) | 584,628 placed (63,882 a tile, 73,572 in the top) | `scripts/count_units.py` |
 | Die | under 1.0.1's (release 1.1) | tile 15,495.0 um2, top 184,270.7 um2 | both sign-offs |
 
