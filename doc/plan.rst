@@ -328,8 +328,8 @@ Budget                                  Value   Why                             
 ======================================  ======  ==================================  ==================  =====================
 Insertion delay, port to any register   650 ps  requirement                         473.6 and 322.5 ps  flat timing 5
 Top's tree to a tile's clock pin        300 ps  leaves 350 ps inside the tile       see below
-Tile's own tree                         250 ps  one gate and four buffer levels     204.1 to 223.0 and  tile route 10
-                                                                                    125.4 to 143.9 ps
+Tile's own tree                         250 ps  one gate and four buffer levels     199.2 to 211.7 and  tile route 11
+                                                                                    123.7 to 135.5 ps
 Skew over the top and all tiles         120 ps  requirement                         61.3 and 61.9 ps    flat timing 5
 Skew between neighbouring tiles         30 ps   term and drain hops cross them      23.0 and 20.0 ps    flat timing 5
 Top boundary registers against tile 0   30 ps   feeder and resolve hops cross them  16.8 and 8.5 ps     flat timing 5

@@ -77,7 +77,7 @@ The figures of release 1.0.1 are in its release note.
 | core_clk insertion, top and tiles | 650 ps | 473.6 ps SS, 322.5 ps FF, both modes | `make flat-timing` |
 | core_clk skew, top and tiles | 120 ps | 61.3 ps SS, 61.9 ps FF, both modes | `make flat-timing` |
 | Neighbouring tiles, tile 0 against boundary | 30 ps | 23.0 and 16.8 ps at SS, 20.0 and 8.5 ps at FF, at most | `make flat-timing` |
-| Tile insertion delay | 250 ps (plan) | 204.1 to 223.0 ps at SS, 125.4 to 143.9 ps at FF | tile flow clock report |
+| Tile insertion delay | 250 ps (plan) | 199.2 to 211.7 ps at SS, 123.7 to 135.5 ps at FF | tile flow clock report |
 | Hold buffers | under 7% of cell area | 1.70% tile, 2.63% top, 1.81% block | `make layout-checks` |
 | SLVT | at most 35% of cells | 7.80% tile, 8.36% top, 7.87% block | `make layout-checks` |
 | Tile utilization | 68% | 68.98% at placement | `make layout-checks` |
