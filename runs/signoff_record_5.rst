@@ -20,6 +20,13 @@ ended in SIGNOFF PASS::
 They renewed ``runs/signoff.csv``. They are not the release run, which is
 a clean ``make signoff`` with the release bars.
 
+The layouts repeat. The landing checks of commit 6dfcb5a, run from a fresh
+clone with an empty ``build/`` (tile with 8 threads, top with 10), gave
+final DEF files and tile timing views equal byte for byte to those signed
+off here, in 61 min for all of ``make -j2 ci``. The top's power stage with
+4 threads, as ``make signoff`` builds the top, wrote the same
+``5_2_power.def`` as with 8.
+
 Worst slack
 -----------
 
