@@ -44,8 +44,12 @@ views: $(BUILD)/views/$(LEVEL).lef
 # from the placement, with ideal clocks
 VIEW_SOURCE ?= 6_final
 export VIEW_SOURCE
+# VIEW_SPEF names other parasitics for a finished layout, with % for the
+# corner (ss, tt, ff)
+VIEW_SPEF ?= $(BUILD)/6_final_%.spef
+export VIEW_SPEF
 VIEW_INPUTS := $(BUILD)/$(VIEW_SOURCE).odb \
-  $(if $(filter 6_final,$(VIEW_SOURCE)),$(foreach corner,ss tt ff,$(BUILD)/6_final_$(corner).spef))
+  $(if $(filter 6_final,$(VIEW_SOURCE)),$(foreach corner,ss tt ff,$(subst %,$(corner),$(VIEW_SPEF))))
 
 # Detailed routing takes 8 threads unless THREADS is given
 ROUTE_THREADS ?= 8
@@ -117,7 +121,7 @@ $(STAMPS)/finish: $(BUILD)/$(FINISH_INPUT).odb FORCE
 	  flow/finish.tcl flow/final_timing.tcl scripts/check_fill.tcl $(wildcard flow/$(LEVEL)/finish.tcl tools/hooks/finish.tcl)
 
 $(STAMPS)/views: $(VIEW_INPUTS) FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(VIEW_SOURCE)" $(VIEW_INPUTS) $(COMMON) flow/views.tcl
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(VIEW_SOURCE) $(VIEW_SPEF)" $(VIEW_INPUTS) $(COMMON) flow/views.tcl
 
 # Stages
 $(BUILD)/synth.v $(BUILD)/synth_cells.txt &: $(STAMPS)/synth

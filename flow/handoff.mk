@@ -29,9 +29,15 @@ HANDOFF_KEEP := $(addprefix -o ,$(TILE_LAYOUT) $(TOP_LAYOUT))
 
 .PHONY: handoff handoff-set
 
-# The top's abstract and timing views come from the views rule, then the set
+# The top's abstract and timing views come from the views rule, then the set.
+# The top's model is characterized on the hand-off extraction, which is
+# sign-off's: on the router's own parasitics it read splat_ready 5.1 ps
+# optimistic at SS (clean sign-off run 3).
 handoff:
-	$(MAKE) views LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) $(HANDOFF_KEEP)
+	$(MAKE) $(HANDOFF)/rast_top/rast_top_ss.spef $(HANDOFF)/rast_top/rast_top_tt.spef $(HANDOFF)/rast_top/rast_top_ff.spef \
+	  LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) $(HANDOFF_KEEP)
+	$(MAKE) views LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) \
+	  VIEW_SPEF=$(HANDOFF)/rast_top/rast_top_%.spef $(HANDOFF_KEEP)
 	$(MAKE) handoff-set LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) $(HANDOFF_KEEP)
 
 # Files of the set; a stem such as func.ss names the mode and the corner

@@ -24,7 +24,7 @@ set corner_name [string tolower $corner]
 # A finished layout is timed on its extracted wires and its built tree, and
 # the constraints are read again so that port budgets follow the tree
 if {$view_source eq "6_final"} {
-  read_spef $build/6_final_$corner_name.spef
+  read_spef [string map [list % $corner_name] $::env(VIEW_SPEF)]
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
