@@ -47,7 +47,6 @@ export VIEW_SOURCE
 # VIEW_SPEF names other parasitics for a finished layout, with % for the
 # corner (ss, tt, ff)
 VIEW_SPEF ?= $(BUILD)/6_final_%.spef
-export VIEW_SPEF
 VIEW_INPUTS := $(BUILD)/$(VIEW_SOURCE).odb \
   $(if $(filter 6_final,$(VIEW_SOURCE)),$(foreach corner,ss tt ff,$(subst %,$(corner),$(VIEW_SPEF))))
 
@@ -187,9 +186,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/def_to_gds.py $(MACRO_GDS_$(L
 # Abstract and timing views, each corner in a session of its own
 $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_ss.lib $(BUILD)/views/$(LEVEL)_tt.lib \
   $(BUILD)/views/$(LEVEL)_ff.lib &: $(STAMPS)/views $(VIEW_INPUTS)
-	$(call run_router,views,CORNER=SS,_ss)
-	$(call run_router,views,CORNER=TT,_tt)
-	$(call run_router,views,CORNER=FF,_ff)
+	$(call run_router,views,CORNER=SS VIEW_SPEF='$(VIEW_SPEF)',_ss)
+	$(call run_router,views,CORNER=TT VIEW_SPEF='$(VIEW_SPEF)',_tt)
+	$(call run_router,views,CORNER=FF VIEW_SPEF='$(VIEW_SPEF)',_ff)
 
 # Checks and pictures
 check-floorplan: $(BUILD)/2_pdn.def

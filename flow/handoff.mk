@@ -12,11 +12,6 @@ HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_SLACK_TOLERANCE ?= 1
 MACRO_OPTIMISM ?= 5
 MACRO_PESSIMISM ?= 15
-# The model gives scan_en one setup arc over its 127,578 endpoints in the
-# tiles and the top, and read it 20.4 ps pessimistic at SS (clean sign-off
-# run 1). The port is held in functional mode and has 5 ns in shift, so its
-# bound is wider. Optimism keeps the common bound.
-MACRO_WIDER ?= --pessimistic-for "in scan_en=60"
 
 # Layout files that the set is made from. The hand-off never remakes them:
 # each sub-make takes them as they stand (make -o), so that a finished
@@ -33,12 +28,12 @@ HANDOFF_KEEP := $(addprefix -o ,$(TILE_LAYOUT) $(TOP_LAYOUT))
 # The top's model is characterized on the hand-off extraction, which is
 # sign-off's: on the router's own parasitics it read splat_ready 5.1 ps
 # optimistic at SS (clean sign-off run 3).
+HANDOFF_VIEW_SPEF := VIEW_SPEF=$(HANDOFF)/rast_top/rast_top_%.spef
 handoff:
 	$(MAKE) $(HANDOFF)/rast_top/rast_top_ss.spef $(HANDOFF)/rast_top/rast_top_tt.spef $(HANDOFF)/rast_top/rast_top_ff.spef \
 	  LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) $(HANDOFF_KEEP)
-	$(MAKE) views LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) \
-	  VIEW_SPEF=$(HANDOFF)/rast_top/rast_top_%.spef $(HANDOFF_KEEP)
-	$(MAKE) handoff-set LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) $(HANDOFF_KEEP)
+	$(MAKE) views LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) $(HANDOFF_VIEW_SPEF) $(HANDOFF_KEEP)
+	$(MAKE) handoff-set LEVEL=rast_top BUILD=$(HANDOFF_TOP) THREADS=$(HANDOFF_THREADS) $(HANDOFF_VIEW_SPEF) $(HANDOFF_KEEP)
 
 # Files of the set; a stem such as func.ss names the mode and the corner
 upper = $(shell echo $(1) | tr a-z A-Z)
@@ -173,7 +168,7 @@ $(HANDOFF_CHECKS)/macro_%.tsv: $(HANDOFF_TIMING_INPUTS) $(foreach corner,$(HANDO
 
 $(HANDOFF_CHECKS)/macro_%.rpt: $(HANDOFF_CHECKS)/macro_routed.%.tsv $(HANDOFF_CHECKS)/macro_model.%.tsv scripts/port_slacks.py
 	@$(call run_check,python3 scripts/port_slacks.py model $(word 1,$^) $(word 2,$^) --name handoff_macro_$* \
-	  --optimistic $(MACRO_OPTIMISM) --pessimistic $(MACRO_PESSIMISM) $(MACRO_WIDER),handoff_macro_$*)
+	  --optimistic $(MACRO_OPTIMISM) --pessimistic $(MACRO_PESSIMISM),handoff_macro_$*)
 
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMED_CORNERS),$(HANDOFF_CHECKS)/slacks_$(mode).$(corner).tsv)) \
   $(foreach side,routed model,$(foreach corner,$(HANDOFF_TIMED_CORNERS),$(HANDOFF_CHECKS)/macro_$(side).$(corner).tsv))

@@ -116,14 +116,6 @@ def compare_model(args):
     optimism has the tighter bound. Pessimism costs margin only."""
     routed = summary_by_group(port_worst(read_slacks(args.routed, in_ns=False)))
     model = summary_by_group(port_worst(read_slacks(args.model, in_ns=False)))
-    wider = {}
-    for entry in args.pessimistic_for:
-        group, _, bound = entry.rpartition("=")
-        wider[group] = float(bound)
-    unknown = [group for group in wider if group not in {key[0] for key in routed}]
-    if unknown:
-        print(f"FAIL {args.name}: no port group {', '.join(unknown)} for a wider bound")
-        return 1
     failures = 0
     print(f"{'group':14} {'side':5} {'routed ps':>10} {'model ps':>10} {'model - routed':>15}")
     for key in sorted(set(routed) | set(model)):
@@ -133,13 +125,12 @@ def compare_model(args):
             failures += 1
             continue
         difference = model[key] - routed[key]
-        over = difference > args.optimistic or -difference > wider.get(group, args.pessimistic)
+        over = difference > args.optimistic or -difference > args.pessimistic
         failures += over
         print(f"{group:14} {side:5} {routed[key]:10.2f} {model[key]:10.2f} {difference:+15.2f}{'  over' if over else ''}")
     verdict = "FAIL" if failures else "PASS"
-    widened = "".join(f", {bound} ps for {group}" for group, bound in wider.items())
     print(f"{verdict} {args.name}: {len(routed)} port groups, {failures} outside {args.optimistic} ps optimistic "
-          f"and {args.pessimistic} ps pessimistic{widened}")
+          f"and {args.pessimistic} ps pessimistic")
     return 1 if failures else 0
 
 
@@ -167,7 +158,6 @@ def main():
     model.add_argument("--name", required=True)
     model.add_argument("--optimistic", type=float, required=True)
     model.add_argument("--pessimistic", type=float, required=True)
-    model.add_argument("--pessimistic-for", action="append", default=[], metavar="GROUP=PS")
     args = parser.parse_args()
     sys.exit(compare_signoff(args) if args.command == "signoff" else compare_model(args))
 
