@@ -107,9 +107,9 @@ DR12  medium    Tile 0 starts 1.35 um into the 8.64 um step, so  Heights that pu
                 At 85.32 um an M6 track runs 2 nm outside all    floorplans, and the top floorplan reports both   report in the top floorplan
                 eight north edges, the case that left 40         edges' phase.                                    log, and zero router
                 spacing violations in top route run 6.                                                            violations on the 1.1 top
-DR13  medium    ``make signoff`` runs with the release bars,     The 1.1 layouts are signed off with record runs  Record runs of both 1.1
-                which hold the main figures within 2% of the     first and the new figures committed, and then    layouts in ``runs/``, then the
-                committed sign-off figures (1.0.1's). Cutting    the clean ``make signoff`` runs. The run table   clean sign-off run of 1.1
-                cells, die or power by more than that fails the  compares 1.1 with 1.0.
+DR13  medium    ``make signoff`` runs with the release bars,     The 1.1 layouts are signed off with record runs  Sign-off record run 5, then
+                which hold the main figures within 2% of the     first and the new figures committed, and then    clean sign-off run 3, whose
+                committed sign-off figures (1.0.1's). Cutting    the clean ``make signoff`` runs. The run table   record check holds every main
+                cells, die or power by more than that fails the  compares 1.1 with 1.0.                           figure of both levels
                 release run, and it cannot record new figures.
 ====  ========  ===============================================  ===============================================  ==============================

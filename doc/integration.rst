@@ -2,12 +2,12 @@ Petworth-RAST integration notes
 ===============================
 
 These notes are for the team that places ``rast_top`` in the SoC. The SoC
-carries two copies, one for each eye. Each is a hard macro of 372.816 x
-504.630 um with its own clock trees below ``core_clk`` and ``apb_clk``, and
-holds eight routed ``rast_tile`` instances and ten SRAMs. Both levels are
-signed off (clean sign-off run 1). These notes describe release 1.0.1. The
-layouts of release 1.1 are smaller (366.336 x 503.010 um) and are described
-here once their clean sign-off run and hand-off set exist.
+carries two copies, one for each eye. Each is a hard macro of 366.336 x
+503.010 um with its own clock trees below ``core_clk`` and ``apb_clk``, and
+holds eight routed ``rast_tile`` instances and ten SRAMs. These notes
+describe release 1.1, whose two levels are signed off (clean sign-off run
+3). Release 1.0.1 was 372.816 x 504.630 um with the same ports, pin edges,
+clocks and scan, and its notes stand in its commit 0c91213.
 
 Every measured figure that these notes rely on stands once, in the table at
 the end, with the run that gave it. The text refers to its rows by name.
@@ -23,19 +23,19 @@ of the block's own routing is above M7 except power.
 Pins                                          Edge    Layer  Position (um)
 ============================================  ======  =====  ==============================
 ``splat_*`` (148)                             west    M4     y = 88.2 to 102.3
-``pix_*`` (148)                               east    M4     y = 88.2 to 117.7
-``apb_*``, both clocks, both resets,          south   M5     x = 257.2 to 305.4
+``pix_*`` (148)                               east    M4     y = 88.2 to 118.4
+``apb_*``, both clocks, both resets,          south   M5     x = 257.2 to 298.9
 ``scan_en``, ``scan_in[64:0]``,
 ``scan_out[64]``
-``scan_out[8t+7:8t]``, tiles w0 to w3 (t = 0  west    M4     under each tile: y = 119 to
-to 3)                                                        120, 214 to 215, 309 to 311,
-                                                             404 to 406
+``scan_out[8t+7:8t]``, tiles w0 to w3 (t = 0  west    M4     under each tile: y = 117 to
+to 3)                                                        120, 212 to 215, 307 to 309,
+                                                             402 to 405
 ``scan_out[8t+7:8t]``, tiles e0 to e3 (t = 4  east    M4     as on the west edge
 to 7)
 ``VDD``, ``VSS``                              face    M9     pairs every 6.0 um
 ============================================  ======  =====  ==============================
 
-The positions are pin centres in the final layout of clean sign-off run 1. The
+The positions are pin centres in the final layout of clean sign-off run 3. The
 splat and pixel pins sit just above the SRAMs of the south strip, near the
 block's south corners. The tile's own pins are described in the
 implementation plan, Floorplan.
@@ -119,9 +119,10 @@ to the final netlists of both levels, lets the timer propagate the rest, and
 prices both windows at TT with the extracted parasitics of the top and the
 eight tiles. Leakage is each cell's average over its states in the library,
 the same in both windows. Because the timer spreads the activity through
-the logic, the check's full-load figure is about 57% above a netlist
-simulation's, so its idle share is the lower of the two (1.08% here, 1.70%
-against sign-off's standard-cell power). Sign-off's power is a different sum (each tile at its own
+the logic, the check's full-load figure is about 42% above sign-off's
+netlist simulation (540.67 against 380.07 mW), so its idle share is the
+lower of the two (1.03% here, 1.47% against sign-off's standard-cell
+power). Sign-off's power is a different sum (each tile at its own
 run's figure, the top's own cells and the SRAMs) and is listed apart.
 Figures that include the SRAMs rest on their typical-only abstract and are
 estimates.
@@ -164,8 +165,9 @@ The SPEF files are extracted again from each level's final DEF by
 OpenROAD, with the platform's extraction rules and via resistances, which
 is how sign-off extracts them. The router's own extraction reads up to
 14 ps off sign-off at the top's ports (hand-off run 1), so its files stay in
-the build. The kit has one set of extraction rules, so the three corners'
-files are the same.
+the build, and the top's timing model is written from the hand-off files.
+The kit has one set of extraction rules, so the three corners' files are
+the same.
 
 Constraints
 ~~~~~~~~~~~
@@ -176,8 +178,9 @@ does not have. The hand-off files are written by ``write_sdc`` from the
 routed top, one mode and corner a session, after that corner's parasitics
 are read. Each budget then names the register whose clock arrives nearest
 the mean (``-reference_pin``). At SS in the functional mode, for example,
-the ``core_clk`` ports count from ``u_back.u_resolve.word[101]$_DFF_P_/CLK``
-and the APB ports from ``u_regs.u_apb.access_address[11]$_DFFE_PP_/CLK``.
+the ``core_clk`` ports count from
+``u_back.u_resolve.product_colour[71]$_DFF_P_/CLK`` and the APB ports from
+``u_regs.u_apb.access_data[26]$_DFFE_PP_/CLK``.
 The register can change between corners, so a file must be read with the
 parasitics of its own corner.
 
@@ -206,7 +209,7 @@ Constraints    in each mode at SS and FF, every port's worst setup and hold   ``
                1 ps of sign-off's
 Top model      at SS and FF, each port group's worst setup and hold slack     ``macro_*.rpt``
                on the model is at most 5 ps better and 15 ps worse than on
-               the routed top (60 ps worse for ``scan_en``)
+               the routed top
 =============  =============================================================  =====================
 
 Sign-off reports one slack for every endpoint, with the start of its worst
@@ -216,14 +219,14 @@ figure. Sign-off's run must be of the same top GDS, or the check fails.
 
 The model check times both sides under the same port budgets, counted
 from the clock pins. A model that reads better than the layout could hide a
-miss in the SoC, so its optimism has the tighter bound. The model merges
-the earliest data path of an input with the latest clock of its
-registers, so hold at the inputs reads up to about 10 ps worse on the
-model than on the layout. The model also gives ``scan_en`` one setup arc
-over all of its 127,578 endpoints, and reads it 20.4 ps worse than the
-routed top at SS (clean sign-off run 1). That port is held in functional
-mode and has 5 ns in shift, so its bound on pessimism is wider. The TT
-model is built but not checked.
+miss in the SoC, so its optimism has the tighter bound. In release 1.1 the
+model agrees with the layout within 2.3 ps in every port group except the
+hold of the ``splat_*`` inputs, which reads 13.8 ps worse on the model at
+SS, because the model merges the earliest data path of an input with the
+latest clock of its registers (hand-off run 3). The model is characterized
+on the hand-off parasitics. Written on the router's own, it had read
+``splat_ready`` 5.1 ps better than the layout at SS and failed the check
+(clean sign-off run 3). The TT model is built but not checked.
 
 Measured figures
 ----------------
@@ -235,38 +238,38 @@ over the top with all eight tiles' netlists and parasitics.
 ========================================  ============================================  ====================
 Figure                                    Value                                         Run
 ========================================  ============================================  ====================
-Tile tree, clock pin to the tile's        197.4 to 215.4 ps at SS, 123.3 to 143.2 ps    clean sign-off run 1,
+Tile tree, clock pin to the tile's        199.2 to 211.7 ps at SS, 123.7 to 135.5 ps    clean sign-off run 3,
 registers (flow)                          at FF, 14,492 registers                       tile flow
-Tile mean arrival (sign-off)              187.8 ps SS, 145.3 ps TT, 123.7 ps FF         clean sign-off run 1
-Top tree, port to the top's registers     417.7 to 469.7 ps at SS, 280.0 to 316.7 ps    clean sign-off run 1,
+Tile mean arrival (sign-off)              188.0 ps SS, 143.4 ps TT, 120.6 ps FF         clean sign-off run 3
+Top tree, port to the top's registers     430.2 to 472.6 ps at SS, 279.2 to 322.5 ps    clean sign-off run 3,
 (flow)                                    at FF, 11,558 sinks                           top flow
-Top tree, port to tile and SRAM clock     233.7 to 438.8 ps at SS, 157.1 to 300.2 ps    clean sign-off run 1,
+Top tree, port to tile and SRAM clock     247.9 to 444.3 ps at SS, 167.3 to 307.0 ps    clean sign-off run 3,
 pins (flow)                               at FF                                         top flow
-``apb_clk`` tree, port to registers       62.2 to 64.2 ps at SS, 38.9 to 40.8 ps at     clean sign-off run 1,
+``apb_clk`` tree, port to registers       61.5 to 63.0 ps at SS, 37.5 to 40.1 ps at     clean sign-off run 3,
 (flow)                                    FF, 94 registers                              top flow
-Mean arrival at the registers, the port   ``core_clk`` 416.9 ps SS, 329.6 ps TT, 284.0  clean sign-off run 1
-budgets' reference                        ps FF; ``apb_clk`` 57.9 ps SS, 43.8 ps TT,
-                                          36.8 ps FF
-Port skew of ``core_clk`` in functional   17.2 ps SS, 14.3 ps TT, 15.7 ps FF            clean sign-off run 1
+Mean arrival at the registers, the port   ``core_clk`` 432.0 ps SS, 339.8 ps TT, 291.6  clean sign-off run 3
+budgets' reference                        ps FF; ``apb_clk`` 57.4 ps SS, 43.2 ps TT,
+                                          36.0 ps FF
+Port skew of ``core_clk`` in functional   12.2 ps SS, 16.2 ps TT, 19.8 ps FF            clean sign-off run 3
 mode (limit 34.5 ps)
-Insertion to the latest register of the   469.6 ps SS, 316.6 ps FF, both modes          clean sign-off run 1,
+Insertion to the latest register of the   473.6 ps SS, 322.5 ps FF, both modes          clean sign-off run 3,
 block (flat, limit 650 ps)                                                              flat timing
-Skew over the block's clock sinks (flat,  70.2 ps SS, 55.8 ps FF, both modes            clean sign-off run 1,
+Skew over the block's clock sinks (flat,  61.3 ps SS, 61.9 ps FF, both modes            clean sign-off run 3,
 limit 120 ps)                                                                           flat timing
-Scan chains of a tile                     8, of 1,811 or 1,812 flops, 14,492 in all     clean sign-off run 1,
+Scan chains of a tile                     8, of 1,811 or 1,812 flops, 14,492 in all     clean sign-off run 3,
                                                                                         scan shift check
-Scan chains of the top                    65 chains, the longest of 1,993 flops,        clean sign-off run 1,
+Scan chains of the top                    65 chains, the longest of 1,993 flops,        clean sign-off run 3,
                                           127,578 flops in all                          scan shift check
-Shift-mode setup slack at 100 MHz         +4,495.8 ps SS                                clean sign-off run 1
-Output setup at ``scan_out[4]``, the      +74.6 ps SS                                   clean sign-off run 1
+Shift-mode setup slack at 100 MHz         +4,481.3 ps SS                                clean sign-off run 3
+Output setup at ``scan_out[7]``, the      +74.6 ps SS                                   clean sign-off run 3
 worst output
-Full-load power, standard cells at TT     605.08 mW, and 33.86 mW of SRAMs              idle power run 4
-(own check)
-Idle power, standard cells at TT (limit   6.54 mW, 1.08% of full load                   idle power run 4
-15%)
-Sign-off power at TT, load window         tile 42.29 mW; top 418.46 mW with the tiles   clean sign-off run 1
+Full-load power, standard cells at TT     540.67 mW, and 33.86 mW of SRAMs              clean sign-off run 3,
+(own check)                                                                             idle power check
+Idle power, standard cells at TT (limit   5.57 mW, 1.03% of full load                   clean sign-off run 3,
+15%)                                                                                    idle power check
+Sign-off power at TT, load window         tile 42.45 mW; top 414.30 mW with the tiles   clean sign-off run 3
                                           and SRAMs (estimate)
-Static IR drop in a tile (limit 0.5%)     VDD 0.305% (2.14 mV), VSS 0.275% (1.93 mV)    clean sign-off run 1
-Static IR drop on the top's grid (limit   VDD 1.16% (8.15 mV), VSS 1.78% (12.5 mV),     clean sign-off run 1
+Static IR drop in a tile (limit 0.5%)     VDD 0.282% (1.98 mV), VSS 0.333% (2.33 mV)    clean sign-off run 3
+Static IR drop on the top's grid (limit   VDD 1.721% (12.0 mV), VSS 2.016% (14.1 mV),   clean sign-off run 3
 2.5%)                                     estimate
 ========================================  ============================================  ====================

@@ -64,3 +64,5 @@ rast_top_route_17,2026-12-26,rast_top,finish,18.4,0.0,9.4,1,0,11229.3,79870,00d6
 signoff_record_5,2026-12-26,both,signoff,13.9,0.0,5.5,,0,10787.8,65478,00d63f8,record,"whole --record runs on tile route run 11 and top route run 17: SIGNOFF PASS rast_tile (27) and rast_top (29); tile setup +16.2, top +13.9 ps SS; power 42.45 mW a tile and 414.30 mW for the block (418.46 in 1.0.1); 3,685 s and 3,745 s"
 flat_timing_5,2026-12-26,rast_top,finish,8.0,0.0,5.9,,,,,00d63f8,check,"top route run 17 with tile route run 11; both modes; func setup +8.0 ps SS (APB to core register path), hold +5.9 ps FF; insertion 473.6 and 322.5 ps, skew 61.3 and 61.9 ps, neighbours 23.0 and 20.0 ps, boundary 16.8 and 8.5 ps"
 idle_power_6,2026-12-26,rast_top,finish,,,,,,,,00d63f8,check,"release 1.1 layouts with the power stage (tile route run 11, top route run 17): idle 5.570 mW against 540.673 mW of standard cells at TT (1.03%); 1.0.1: 6.536 against 605.081 mW"
+signoff_clean_3,2026-12-26,both,signoff,13.9,0.0,5.5,,0,10787.8,63882,b8629a0,signoff,"release 1.1: make signoff from a clean checkout, release bars; SIGNOFF PASS rast_tile (28) and rast_top (30); every own check passes (gate-check4 with its listed difference); layouts and figures equal record 5; stopped in the hand-off set at the top model check (splat_ready 5.13 ps optimistic at SS, bound 5); 11,147 s, 2 h 49 min to the end of the own checks"
+handoff_3,2026-12-26,rast_top,handoff,,,,,,,,6b98e8f,check,"build of clean sign-off run 3; the top's model written on the hand-off SPEF (router's SPEF read splat_ready 5.4 ps shorter); model within 2.3 ps of the layout at SS but the splat inputs' hold (13.8 ps pessimistic); scan_en's 60 ps bound taken out; 8 of 8 checks pass; 24 files; 1,223 s"

@@ -14,56 +14,60 @@ The design is described in `doc/`: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the implementation plan (`doc/plan.rst`),
 the integration notes (`doc/integration.rst`), the design review
 (`doc/design_review.rst`), the test plan (`doc/verification.rst`) and the
-release notes (`doc/release_1.0.1.rst`, `doc/release_1.0.rst`). The routed tile is pictured in
+release notes (`doc/release_1.1.rst`, `doc/release_1.0.1.rst`,
+`doc/release_1.0.rst`). The routed tile is pictured in
 `doc/images/rast_tile_routed.png`.
 
 ## Status
 
-Release 1.0.1 is the signed-off release. It is built from commit 0c91213,
-whose `make signoff` from a clean checkout with an empty `build/` rebuilt
-both levels from RTL to GDS, ended in SIGNOFF PASS at both under the
-release bars, passed every own check and built and checked the hand-off
-set, in 2 h 57 min (`runs/signoff_clean_2.rst`, `doc/release_1.0.1.rst`).
-To rebuild it, check out 0c91213, link `build/` to an empty folder and run
-`make signoff`.
+Release 1.1 is the current release, commit 6b98e8f with the layouts of
+clean sign-off run 3 (`doc/release_1.1.rst`). That run's `make signoff`,
+from a clean checkout of b8629a0 with an empty `build/`, rebuilt both
+levels from RTL to GDS, ended in SIGNOFF PASS at both under the release
+bars and passed every own check, in 2 h 49 min (`runs/signoff_clean_3.rst`).
+It then stopped in the hand-off set, where the top's timing model, written
+on the router's own parasitics, read `splat_ready` 5.13 ps optimistic at
+SS against the check's 5 ps. Commit 6b98e8f writes the model on the
+hand-off parasitics, which are sign-off's, and changes nothing else that
+builds a layout. Its `make handoff` on the same build passed all eight
+checks (`runs/handoff_3.rst`). The whole `make signoff` of 6b98e8f has not
+run in one piece. Later commits change only documents and records.
 
-This commit holds the work for release 1.1, which keeps the RTL (last RTL
-change 728bae7, `LANES = 8`), the ports, the clocks and every target, and
-takes out cells that answer no function and no limit. Its layouts have
-584,628 placed cells against 658,357 (11.2% fewer), a tile of 176.040 x
-88.020 um (15,495.0 um2, was 16,070.7) and a top of 366.336 x 503.010 um
-(184,270.7 um2, was 188,134.1), and the block draws 414.30 mW at TT on the
-workload against 418.46 mW. A power stage after the ECO moves cells with
-slack to RVT (implementation plan, Threshold voltages and power). The
-plan's Size section gives the changes and the split by level and unit.
-Both levels passed whole record runs of sign-off on these layouts
-(SIGNOFF PASS, `runs/signoff_record_5.rst`), which renewed
-`runs/signoff.csv`. The clean `make signoff` under the release bars has
-not run on them yet, so release 1.1 is not signed off.
+Release 1.1 keeps the RTL of release 1.0.1 (last RTL change 728bae7,
+`LANES = 8`), its ports, clocks, pipeline, scan and clock gating, and every
+target. Its layouts have 584,628 placed cells against 658,357 (11.2%
+fewer), a tile of 176.040 x 88.020 um (15,495.0 um2, was 16,070.7) and a
+top of 366.336 x 503.010 um (184,270.7 um2, was 188,134.1), and the block
+draws 414.30 mW at TT on the workload against 418.46 mW. The release note
+gives what changed and the figures before and after.
 
-Open for release 1.1:
+Release 1.0.1 (commit 0c91213, `doc/release_1.0.1.rst`) is the previous
+signed-off release. To rebuild it, check out 0c91213, link `build/` to an
+empty folder and run `make signoff`.
+
+Open in release 1.1:
 
 * A tile alone draws 42.45 mW in sign-off's power check, 0.4% more than
   in 1.0.1 (42.29 mW), since the flat lanes have 5.6% more wire. The
   block as a whole draws 1.0% less.
-* The clock-gate check in four states fails one run, because the locked
-  testbench checks 1.0.1's closing bounds, one cycle under the
+* The clock-gate check in four states differs in one run, because the
+  locked testbench checks 1.0.1's closing bounds, one cycle under the
   specification's (`signoff/pending`, test plan Clock gates in four
   states). The other eleven runs pass, and the one difference is checked
   exactly.
-* The hand-off set and the release note of 1.1 follow the clean run.
 
 `make handoff` gathers the hand-off set of both levels in `build/handoff`
 (integration notes, Hand-off views).
 
-Every figure in the table comes from the release 1.1 layouts (tile route
-run 11 and top route run 17, commit 00d63f8): the two record runs of
-sign-off, the flow's final reports and the own checks on the same build.
-The figures of release 1.0.1 are in its release note.
+Every figure in the table comes from clean sign-off run 3 (commit b8629a0):
+the two sign-off runs under the release bars, the flows' final reports and
+the own checks of the same `make signoff`, and the hand-off row from
+hand-off run 3 on its build. The figures of release 1.0.1 are in its
+release note.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, tile | slack >= 0 at SS and FF | func +16.2 ps SS, +183.3 ps FF; shift +4,685.7 ps SS; TNS 0 | tile sign-off |
+| Setup, tile | slack >= 0 at SS and FF | func +16.2 ps SS, +183.3 ps FF; shift +4,686.1 ps SS; TNS 0 | tile sign-off |
 | Hold, tile | slack >= 0 at SS and FF | +20.1 ps SS, +5.5 ps FF in both modes; TNS 0 | tile sign-off |
 | Setup, top | slack >= 0 at SS and FF | func +13.9 ps SS, +134.8 ps FF; shift +4,481.3 ps SS; TNS 0 | top sign-off |
 | Hold, top | slack >= 0 at SS and FF | +21.3 ps SS, +6.1 ps FF in both modes; TNS 0 | top sign-off |
@@ -83,16 +87,17 @@ The figures of release 1.0.1 are in its release note.
 | Tile utilization | 68% | 68.98% at placement | `make layout-checks` |
 | Channels | 10 um or less | 7.02 um rows, 9.96 um columns | `make layout-checks` |
 | Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift` |
-| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 30 s with its stages read; a swapped gate is found | `make equiv equiv-fault` |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 29 s with its stages read; a swapped gate is found in 142 s | `make equiv equiv-fault` |
 | Idle clock gates | closed within the specification's bounds | two states: 12 of 12 runs; four states: 11 of 12, reset_core one cycle over the testbench's bound (listed) | `make gate-check gate-check4` |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` |
-| Idle power | 15% of full load | 1.03% (5.570 mW against 540.673 mW of standard cells at TT, workload windows; 1.0.1: 6.536 against 605.081 mW) | `make idle-power` (idle power run 6) |
+| Idle power | 15% of full load | 1.03% (5.570 mW against 540.673 mW of standard cells at TT, workload windows; 1.0.1: 6.536 against 605.081 mW) | `make idle-power` |
 | Static IR drop, tile | 0.5% (plan share of 3%) | 0.282% VDD, 0.333% VSS | tile sign-off |
 | Static IR drop, top | 2.5% (plan share of 3%) | 1.721% VDD, 2.016% VSS, tiles at 42.45 mW each | top sign-off |
 | Power at TT, workload | lower than 1.0.1 (release 1.1) | sign-off: block 414.30 mW with the tiles and SRAMs (418.46), estimate; tile alone 42.45 mW (42.29). Idle-power check: 540.673 mW of standard cells at load (605.081) | both sign-offs, `make idle-power` |
 | Cells, all levels | about 340,000; 592,000 or fewer (release 1.1) | 584,628 placed (63,882 a tile, 73,572 in the top) | `scripts/count_units.py` |
 | Die | under 1.0.1's (release 1.1) | tile 15,495.0 um2, top 184,270.7 um2 | both sign-offs |
+| Hand-off set | every check passes | 24 files; 8 of 8 checks, port slacks within 0.001 ps of sign-off's, top model within 5 ps optimistic and 15 ps pessimistic | `make handoff` (hand-off run 3) |
 
 The cell count is well above the requirements' estimate, with `LANES = 8`
 kept for the throughput requirement. The implementation plan, Size, gives
