@@ -45,8 +45,9 @@ the flow, its settings and the checks.
   366.336 x 503.010 um. ``flow/tile_pitch.tcl`` takes only tile heights
   that leave a channel of 4.77 to 10 um and no M4 or M6 track within 10 nm
   outside a tile edge, and the top's floorplan stops otherwise (design
-  review DR11 and DR12, run record floorplan guard 1). The bump file was
-  generated again from the new straps.
+  review DR11 and DR12, run record floorplan guard 1). The bump file,
+  generated again from the new straps, came out unchanged, and the IR-drop
+  checks of both levels ran again (below).
 * Power stage. After the ECO, cells with slack move from LVT and SLVT to
   RVT, which shares their footprint and pins (implementation plan,
   Threshold voltages and power, and run record power stage 1).
@@ -104,8 +105,9 @@ At synthesis the tile has 58,064 cells (63,522) and the top's own logic
 for the rest (implementation plan, Size). With flat lanes, logic that feeds
 several lanes can land in the tile's own row, which is why that row grew.
 
-Layout-added cells, counted by ``scripts/buffer_classes.py`` (run record
-layout buffers 1 for 1.0.1). Areas are LEF width times height.
+Layout-added cells, counted by ``scripts/buffer_classes.py`` in the final
+netlists (run record layout buffers 1 for 1.0.1). Areas are LEF width times
+height.
 
 =========================  ============  ============  ============  ============
 Class                      Tile, 1.0.1   Tile, 1.1     Top, 1.0.1    Top, 1.1
@@ -166,8 +168,7 @@ Sign-off's block power counts each tile at its own run's figure, the top's
 own cells and the SRAMs, and rests on the SRAMs' typical-only view, so it
 is an estimate. The block's standard cells draw 1.1% less, and the
 idle-power check, which prices the whole block's netlists on one activity,
-reads 10.6% less at load. The bump file came out unchanged for the
-smaller die, since the straps keep their pitch from the die's origin.
+reads 10.6% less at load.
 
 Run time
 ~~~~~~~~
