@@ -262,3 +262,7 @@ swap-stage proof. These are new or changed:
   the rise was not traced.
 * The four-state gate check differs in one run, after a core reset, as
   listed above.
+* The tile's Liberty models in the hand-off set are still written on the
+  router's own parasitics, since the top's flow reads them, and no check
+  compares them with the tile's layout. The top's model, which is checked,
+  read 5.1 ps optimistic at one port on those parasitics.
