@@ -224,10 +224,11 @@ Open items
 ----------
 
 * The whole ``make signoff`` of commit 6b98e8f has not run in one piece.
-  Clean sign-off run 3 ran it on b8629a0, which builds the same layouts
-  and differs only in how the hand-off writes the top's model, and stopped
-  in the hand-off set. Hand-off run 3 then ran on the same build at
-  6b98e8f and passed.
+  Clean sign-off run 3 ran it on b8629a0, which differs only in how the
+  hand-off writes the top's model, and stopped in the hand-off set.
+  Hand-off run 3 then ran on the same build at 6b98e8f and passed, and a
+  CI run of 6b98e8f from a fresh clone rebuilt both layouts and the tile's
+  views byte for byte equal (hand-off run 3).
 * ``signoff/pending`` lists one item, ``gate-check4``. The locked
   testbench checks the gate-closing bounds of release 1.0.1, one cycle
   under the specification's after a core reset, and in four states

@@ -81,6 +81,11 @@ inputs, where the model merges an input's earliest data path with the
 latest clock of its registers. The message of commit 6b98e8f gives 0.7 ps,
 which holds for the outputs, ``scan_en`` and the APB inputs only.
 
+A CI run (``make -j2 ci``) from a fresh clone of 6b98e8f with an empty
+``build/`` rebuilt both levels' final DEF and netlist and the tile's LEF
+and Liberty views byte for byte equal to those of clean sign-off run 3, so
+6b98e8f builds the layouts of b8629a0.
+
 The layouts are those of clean sign-off run 3, and only the top's three
 Liberty models differ in kind from that run's set. The SPEF files of this
 run differ from those of the try before it only in their date line. The
