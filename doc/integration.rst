@@ -62,7 +62,9 @@ Resets and idle
 Both resets are synchronous and active low, and either can be asserted
 alone. Each enters a two-flop synchronizer in its own domain and is bounded
 like an asynchronous input, so the SoC's reset tree need not be balanced to
-the block's clock tree. The clocks must run during reset.
+the block's clock tree. The clocks must run during reset. When a clock may
+stop outside reset, and how fast ``core_clk`` must run against ``apb_clk``,
+is given under the port table of the interface specification.
 
 ===============  =========  ===============================================
 Reset            Clock      Minimum length

@@ -42,6 +42,10 @@ Port                   Width  Dir     Clock      Meaning
 ``scan_out``           65     out     both       chain outputs
 =====================  =====  ======  =========  ======================================
 
+``core_clk`` must run at least 2.2 times as fast as ``apb_clk``. ``apb_clk``
+may stop while the APB is quiet, and ``core_clk`` while no screen tile is
+queued and the APB is quiet.
+
 Streams
 ~~~~~~~
 
@@ -57,11 +61,16 @@ both. While a screen tile is open, ``splat_first`` and ``splat_tile`` are not
 read. A record that arrives while no screen tile is open and has no
 ``splat_first`` is taken and dropped.
 
-``splat_ready`` is low while both list banks are full or closed and the
-input register already holds a record, while ``CTRL.RUN`` is 0, and while the
-core domain is in reset. Otherwise it is high. The input register holds one
-record ahead of the banks, so one more record is taken after the last bank
-closes. ``pix_valid`` is low in reset.
+``splat_ready`` is low while both list banks are full or closed, while
+``CTRL.RUN`` is 0, and while the core domain is in reset. Otherwise it is
+high. A bank closes in the cycle after the record that fills or ends it is
+taken, so a record offered in that cycle is still taken and waits in the
+input register.
+
+In a core reset, ``splat_ready`` and ``pix_valid`` fall at the sixth
+``core_clk`` edge that samples ``core_rst_n`` low, counting that first edge
+as one. ``splat_ready`` rises at the sixth edge that samples ``core_rst_n``
+high.
 
 Port timing
 ~~~~~~~~~~~
@@ -107,24 +116,27 @@ Offset   Name            Access   Reset        Contents
 4k       WEIGHT15                              signed
 =======  ==============  =======  ===========  ======================================
 
-``RUN`` at 0 stops the input taking records. What was taken is finished and
-sent. ``GATE_OFF`` at 1 holds every functional clock gate open. ``BUSY`` is 1
-from the first record of a screen tile until its last pixel beat is taken.
+``RUN`` at 0 stops the input taking records. Screen tiles whose last record
+was taken are finished and sent. A screen tile that is still open continues
+when ``RUN`` returns to 1. ``GATE_OFF`` at 1 holds every functional clock
+gate open. ``BUSY`` is 1 from the first record of a screen tile until its
+last pixel beat is taken.
 ``TILES_IN`` counts records with ``splat_first`` that open a screen tile, and
 ``TILES_OUT`` counts beats with ``pix_last`` that were taken.
 
 Reads of ``BACKGROUND`` and ``WEIGHTk`` return the shadow value. The
 configuration in use is not readable. A commit is a write to ``COMMIT`` with
 ``apb_pstrb[0]`` and bit 0 set. A write to ``COMMIT`` with bit 0 clear does
-nothing and completes without error.
+nothing and completes without error, unless a commit is pending.
 
 ``apb_pslverr`` is raised, and the access has no effect, for:
 
-* an address that is not in the table, or a write to ``STATUS``,
-  ``TILES_IN`` or ``TILES_OUT``,
-* a write to ``BACKGROUND``, a ``WEIGHTk`` or ``COMMIT`` while a commit is
-  pending,
-* any access while the core domain is in reset (reads return 0).
+* an address that is not in the table, or whose bits [1:0] are not 0,
+* a write to ``STATUS``, ``TILES_IN`` or ``TILES_OUT``,
+* a write to ``BACKGROUND``, a ``WEIGHTk`` or ``COMMIT``, whatever its data
+  and strobes, while a commit is pending,
+* an access that starts while the core domain is in reset, except near its
+  end as given under APB access and core reset below (reads return 0).
 
 Requests that meet
 ------------------
@@ -151,17 +163,23 @@ Drain and pixel back-pressure     The feeders hold the last splat of a screen ti
                                   ``splat_ready`` low.
 ``RUN`` cleared while a record    The record is not taken. A record taken in the cycle
 is offered                        of the write completing on the core side stands.
-APB access and core reset         Answered with PSLVERR and no effect once the core
-                                  reset is seen on the APB side. An access that had
+APB access and core reset         An access that starts during a core reset gets
+                                  PSLVERR and has no effect, except that one starting
+                                  in the last 4 ``apb_clk`` cycles before
+                                  ``core_rst_n`` rises may instead wait for the reset
+                                  to end and complete normally. An access that had
                                   already been performed completes normally. After
                                   the reset the first access completes normally.
 APB reset during an access        The access is abandoned and gets no response. A
                                   write whose request had reached the core side is
                                   performed, otherwise it is lost. The register holds
                                   the whole old or the whole new value.
-Core reset during a screen tile   Every record, sum and pixel not yet sent is lost.
-                                  ``pix_valid`` falls at once and the tile is not
-                                  finished.
+Core reset during a screen tile   Every record, sum and pixel not yet sent is lost,
+                                  and the tile is not finished. ``splat_ready`` and
+                                  ``pix_valid`` fall at the sixth ``core_clk`` edge
+                                  that samples ``core_rst_n`` low (Streams). Beats
+                                  taken before then are correct beats, and may begin
+                                  the next finished tile.
 ================================  ===================================================
 
 Reset lengths are in the Resets section of the Petworth-RAST specification.

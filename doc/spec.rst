@@ -317,8 +317,9 @@ and take effect on a commit. A commit tags the next screen tile whose first
 record is accepted. The feeders copy the weights when they start that tile,
 and the background travels with it to its resolve buffer, so every screen
 tile uses exactly one configuration. The commit stays pending until the
-feeders start the tagged tile. While it is pending, writes to the shadow
-registers and further commits are refused with PSLVERR and have no effect.
+feeders start the tagged tile. While it is pending, every write to the
+shadow registers or to ``COMMIT``, whatever its data and strobes, is refused
+with PSLVERR and has no effect.
 A tile whose first record is accepted before the commit write starts uses the
 old configuration, one accepted after the write has completed uses the new
 one, and one accepted during the write may use either.
@@ -342,16 +343,18 @@ stages, the tile's input register, one cycle with every clock gate open, and
 the core-in-reset flag's trip to the APB side and back (about 22 cycles).
 
 A core reset clears every list, term, sum and resolve buffer, the active and
-shadow configuration and the pending commit. While the core domain is in
-reset, ``splat_ready`` and ``pix_valid`` are low, and every APB access is
-answered with PSLVERR and has no effect (reads return 0). After the reset
-ends, the core side takes a new APB request only once it has seen the
+shadow configuration and the pending commit. A core reset also returns every
+register to its reset value. While the core domain is in reset,
+``splat_ready`` and ``pix_valid`` are low, and an APB access is refused as
+the interface specification gives under APB access and core reset. After the
+reset ends, the core side takes a new APB request only once it has seen the
 request line low.
 
 An APB reset alone abandons the transfer in flight. A write whose request
 had already reached the core side before the reset is performed; one whose
 request had not is lost. Either way the register keeps a whole old or a whole
-new value, and the first access after the APB reset completes normally.
+new value, and the first access after the APB reset completes normally. An
+APB reset alone resets no register.
 
 Scan
 ----

@@ -265,22 +265,13 @@ drove them just after the rising edge.
 Where the specification leaves a choice
 ---------------------------------------
 
-The following cases are read as stated here, and the testbench accepts exactly
-the outcomes listed.
+The specification leaves these cases open, and the testbench accepts exactly
+the outcomes listed:
 
 * A tile opened during the commit write may use the old or the new
   configuration, as described above.
-* A write to ``COMMIT`` with bit 0 set but ``apb_pstrb[0]`` low is not a
-  commit and completes without error.
-* A write to ``COMMIT`` that does not commit, made while a commit is pending,
-  falls under two rules (no effect without error, and refusal while pending),
-  so either answer is accepted.
 * Read data of a refused read is checked to be 0 only during a core reset,
   where the interface requires it.
-* Unaligned addresses are not driven.
-* The register table gives the values after a core reset, for every register.
-  The APB reset keeps all registers, because the interface says that the
-  register holds a whole old or whole new value across it.
 * The two-cycle minimum of the access phase is not checked for an access that
   overlaps a core reset, because such an access is answered by the APB side.
 * A read that overlaps a core reset and completes without PSLVERR must return
@@ -288,10 +279,24 @@ the outcomes listed.
 * ``STATUS.BUSY``, ``TILES_IN`` and ``TILES_OUT`` are checked only when the
   traffic at the ports has not changed for 40 core cycles before the access,
   to leave room for the crossing.
-* The pixel output may carry beats of a screen tile that was under way when
-  the core reset was asserted, until the reset takes effect. Those beats are
-  checked. From the eleventh core cycle of the reset ``pix_valid`` and
-  ``splat_ready`` must be low.
+
+The testbench checks the following rules of the interface specification less
+tightly than they are stated, or not at all:
+
+* A write to ``COMMIT`` that does not commit, made while a commit is
+  pending, must be refused. The testbench accepts either answer.
+* An address whose bits [1:0] are not 0 must be refused. Such addresses are
+  not driven.
+* ``splat_ready`` and ``pix_valid`` must fall at the sixth ``core_clk`` edge
+  of a core reset (interface specification, Streams). The testbench checks
+  them low from the eleventh core cycle of the reset, and checks the beats
+  taken before then against the model.
+* An access that starts during a core reset must get PSLVERR unless it
+  starts in the last 4 ``apb_clk`` cycles of the reset. The testbench
+  accepts PSLVERR or a normal answer for every access that overlaps a core
+  reset.
+* The lowest clock ratio and the stopping of a clock outside reset are not
+  exercised. Every run uses the rated clocks, which never stop.
 
 Results
 -------
