@@ -1,12 +1,32 @@
 # Cell counts and timing of a stage at each loaded corner. Sourced by the
 # stages with $report, $stage, $level and $corners.
 
+# Worst slack of a scene over every path group: each clock, and "path
+# delay" for the set_max_delay bounds
 proc worst_slack_of {scene delay} {
   with_output_to_variable text [list report_checks -scenes $scene -path_delay $delay -format slack_only]
-  if {![regexp {core_clk\s+(-?[0-9.]+)} $text -> slack]} {
+  set worst ""
+  set in_table 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^-+$} $line]} {
+      set in_table 1
+      continue
+    }
+    if {!$in_table || $line eq ""} {
+      continue
+    }
+    if {![regexp {^\S.*\s(-?[0-9.]+)$} $line -> slack]} {
+      error "stage_report: unread line '$line' in the $delay slack at $scene"
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
     error "stage_report: no $delay slack at $scene"
   }
-  return $slack
+  return $worst
 }
 
 proc total_negative_slack {delay} {
