@@ -4,9 +4,9 @@ source constraints/rast_tile.func.sdc
 
 # The functional mode holds scan_en low. The flow frees it so that the SI
 # paths get hold repair, and drops its outside delay. It is static in
-# functional mode and has 5 ns in scan shift, and the root clock gate takes
-# it about 250 ps ahead of the registers, where no repair could meet the
-# functional budget.
+# functional mode, and the root clock gate takes it about 250 ps ahead of
+# the registers, where no repair could meet the functional budget. The shift
+# mode times it with its 5 ns budget.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 

@@ -5,8 +5,11 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Shift mode: every scan flop takes SI, and scan_en holds the clock gates open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed from its port like the other inputs, to the scan flops'
+# and the clock gate's SE pins. It is not held at 1: a constant 1 on a clock
+# gate's SE pin stops the gate's rising edge in OpenSTA. Left free, the gate
+# passes the clock as it does when open, and both the D and the SI paths of
+# every scan flop are timed.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -13,8 +13,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Shift holds scan_en high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed from its port like the other core_clk inputs, to the SE
+# pins of the scan flops, the clock gates and the tiles. It is not held at
+# 1: a constant 1 on a clock gate's SE pin stops the gate's rising edge in
+# OpenSTA. Left free, the gates pass the clock as they do when open, and both
+# the D and the SI paths of every scan flop are timed.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

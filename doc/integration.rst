@@ -188,10 +188,11 @@ parasitics of its own corner.
 
 The files are for timing the block from its netlist, with
 ``rast_top_only.v``, the tile's Liberty and the SPEF of the same corner.
-In shift mode ``scan_en`` is held at 1 on the scan flops' SE pins and the
-tiles' ``scan_en`` pins instead of at the port, and no path from the port
-is timed. The kit's clock gate passes no rising edge in OpenSTA when its
-SE pin is held at 1, which would leave most registers unclocked in shift.
+In shift mode ``scan_en`` is not held at a constant. It is timed from the
+port, with half the shift period outside like the other inputs, to the SE
+pins of the scan flops, the clock gates and the tiles. The kit's clock gate
+passes no rising edge in OpenSTA when its SE pin is held at 1, which would
+leave most registers unclocked in shift.
 
 A design that places ``rast_top`` as a macro times it by ``rast_top_*.lib``
 instead. Its budgets then count from the ``core_clk`` and ``apb_clk`` pins,

@@ -113,30 +113,25 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Shift mode holds scan_en high. Held at 1 on a clock gate's SE pin, that
-# stops the gate's rising edge in this timer, so that no register behind a
-# gate would see core_clk. The hold moves from the port to the scan flops'
-# SE pins: their multiplexers select SI as in the shift mode, and the clock
-# gates, which pass the clock whenever SE is high, stay free.
-set held_scan_enables 0
+# Shift mode times scan_en from its port to every scan flop's SE pin, so
+# the port must be free and every scan flop found
+set scan_enables {}
 if {$mode eq "shift"} {
   set scan_en_port [get_ports -quiet scan_en]
   if {[llength $scan_en_port] != 1} {
-    fail "no scan_en port to move the shift mode's hold from"
+    fail "no scan_en port"
   }
-  unset_case_analysis $scan_en_port
   foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
     set pin [get_pins -quiet [get_full_name $cell]/SE]
     if {[llength $pin] != 1} {
       fail "scan flop [get_full_name $cell] has no SE pin"
     }
-    set_case_analysis 1 $pin
-    incr held_scan_enables
+    dict set scan_enables [get_full_name $pin] 1
   }
-  if {$held_scan_enables == 0} {
-    fail "no scan flop found to hold in shift"
+  if {[dict size $scan_enables] == 0} {
+    fail "no scan flop found in shift"
   }
-  puts "shift: scan_en held at the SE pins of $held_scan_enables scan flops"
+  puts "shift: [dict size $scan_enables] scan flops"
 }
 puts [format "constraints read at %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
@@ -199,6 +194,30 @@ set setup_wns [slack_figure {report_worst_slack -max -digits 2} {worst slack max
 set hold_wns [slack_figure {report_worst_slack -min -digits 2} {worst slack min (\S+)}]
 set setup_tns [slack_figure {report_tns -max -digits 2} {tns max (\S+)}]
 set hold_tns [slack_figure {report_tns -min -digits 2} {tns min (\S+)}]
+
+# scan_en to the scan flops' SE pins, worst slack and pins reached
+set scan_en_figures {}
+if {$mode eq "shift"} {
+  foreach side {max min} {
+    set reached 0
+    set worst ""
+    foreach end [sta::find_timing_paths -from $scan_en_port -path_delay $side \
+                   -group_path_count 10000000 -endpoint_path_count 1] {
+      if {![dict exists $scan_enables [get_full_name [$end pin]]]} {
+        continue
+      }
+      incr reached
+      set slack [expr {[$end slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$reached == 0} {
+      fail "scan_en reaches no scan flop's SE pin in the $side paths"
+    }
+    dict set scan_en_figures $side [list $worst $reached]
+  }
+}
 set timed_at [clock milliseconds]
 puts [format "timed at %.0f s" [expr {($timed_at - $started) / 1000.0}]]
 
@@ -375,6 +394,15 @@ if {$setup_wns < 0} {
 if {$hold_wns < 0} {
   lappend misses "hold WNS [picoseconds $hold_wns] ps"
 }
+dict for {side figure} $scan_en_figures {
+  lassign $figure worst reached
+  if {$reached < [dict size $scan_enables]} {
+    lappend misses "scan_en times $reached of [dict size $scan_enables] SE pins ($side)"
+  }
+  if {$worst < 0} {
+    lappend misses "scan_en [expr {$side eq "max" ? "setup" : "hold"}] [picoseconds $worst] ps"
+  }
+}
 if {$insertion > $insertion_limit} {
   lappend misses [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
 }
@@ -416,7 +444,7 @@ puts $fp "tile netlist   $tile_netlist, for [llength $tiles] instances"
 puts $fp "tile parasitics $tile_spef"
 puts $fp "constraints    $sdc_file"
 if {$mode eq "shift"} {
-  puts $fp "scan_en        held at 1 on the SE pins of $held_scan_enables scan flops, not at the port"
+  puts $fp "scan_en        free, timed to the SE pins of [dict size $scan_enables] scan flops"
 }
 puts $fp ""
 puts $fp "drivers without parasitics   [llength $unannotated]"
@@ -430,6 +458,11 @@ puts $fp [format "setup_wns %s" [picoseconds $setup_wns]]
 puts $fp [format "setup_tns %s" [picoseconds $setup_tns]]
 puts $fp [format "hold_wns %s" [picoseconds $hold_wns]]
 puts $fp [format "hold_tns %s" [picoseconds $hold_tns]]
+dict for {side figure} $scan_en_figures {
+  lassign $figure worst reached
+  set kind [expr {$side eq "max" ? "setup" : "hold"}]
+  puts $fp [format "scan_en_%s_wns %s over %d SE pins" $kind [picoseconds $worst] $reached]
+}
 puts $fp ""
 puts $fp "late core_clk arrival of the rising edge at the register and SRAM clock pins"
 puts $fp [format "%-10s %7s %9s %9s %9s" group sinks min mean max]

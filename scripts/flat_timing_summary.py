@@ -10,6 +10,8 @@ FIGURES = [
     ("setup_tns", r"^setup_tns (\S+)"),
     ("hold_wns", r"^hold_wns (\S+)"),
     ("hold_tns", r"^hold_tns (\S+)"),
+    ("scan_en_setup", r"^scan_en_setup_wns (\S+)"),
+    ("scan_en_hold", r"^scan_en_hold_wns (\S+)"),
     ("insertion", r"^insertion (\S+)"),
     ("skew", r"^skew (\S+)"),
     ("neighbours", r"^neighbours_worst (\S+)"),
