@@ -241,38 +241,41 @@ over the top with all eight tiles' netlists and parasitics.
 ========================================  ============================================  ====================
 Figure                                    Value                                         Run
 ========================================  ============================================  ====================
-Tile tree, clock pin to the tile's        199.2 to 211.7 ps at SS, 123.7 to 135.5 ps    clean sign-off run 3,
+Tile tree, clock pin to the tile's        199.2 to 211.7 ps at SS, 123.7 to 135.5 ps    clean sign-off run 4,
 registers (flow)                          at FF, 14,492 registers                       tile flow
-Tile mean arrival (sign-off)              188.0 ps SS, 143.4 ps TT, 120.6 ps FF         clean sign-off run 3
-Top tree, port to the top's registers     430.2 to 472.6 ps at SS, 279.2 to 322.5 ps    clean sign-off run 3,
+Tile mean arrival (sign-off)              188.0 ps SS, 143.4 ps TT, 120.6 ps FF         clean sign-off run 4
+Top tree, port to the top's registers     430.2 to 472.6 ps at SS, 279.2 to 322.5 ps    clean sign-off run 4,
 (flow)                                    at FF, 11,558 sinks                           top flow
-Top tree, port to tile and SRAM clock     247.9 to 444.3 ps at SS, 167.3 to 307.0 ps    clean sign-off run 3,
+Top tree, port to tile and SRAM clock     247.9 to 444.3 ps at SS, 167.3 to 307.0 ps    clean sign-off run 4,
 pins (flow)                               at FF                                         top flow
-``apb_clk`` tree, port to registers       61.5 to 63.0 ps at SS, 37.5 to 40.1 ps at     clean sign-off run 3,
+``apb_clk`` tree, port to registers       61.5 to 63.0 ps at SS, 37.5 to 40.1 ps at     clean sign-off run 4,
 (flow)                                    FF, 94 registers                              top flow
-Mean arrival at the registers, the port   ``core_clk`` 432.0 ps SS, 339.8 ps TT, 291.6  clean sign-off run 3
+Mean arrival at the registers, the port   ``core_clk`` 432.0 ps SS, 339.8 ps TT, 291.6  clean sign-off run 4
 budgets' reference                        ps FF; ``apb_clk`` 57.4 ps SS, 43.2 ps TT,
                                           36.0 ps FF
-Port skew of ``core_clk`` in functional   12.2 ps SS, 16.2 ps TT, 19.8 ps FF            clean sign-off run 3
+Port skew of ``core_clk`` in functional   12.2 ps SS, 16.2 ps TT, 19.8 ps FF            clean sign-off run 4
 mode (limit 34.5 ps)
-Insertion to the latest register of the   473.6 ps SS, 322.5 ps FF, both modes          clean sign-off run 3,
+Insertion to the latest register of the   473.6 ps SS, 322.5 ps FF, both modes          clean sign-off run 4,
 block (flat, limit 650 ps)                                                              flat timing
-Skew over the block's clock sinks (flat,  61.3 ps SS, 61.9 ps FF, both modes            clean sign-off run 3,
+Skew over the block's clock sinks (flat,  61.3 ps SS, 61.9 ps FF, both modes            clean sign-off run 4,
 limit 120 ps)                                                                           flat timing
-Scan chains of a tile                     8, of 1,811 or 1,812 flops, 14,492 in all     clean sign-off run 3,
+Scan chains of a tile                     8, of 1,811 or 1,812 flops, 14,492 in all     clean sign-off run 4,
                                                                                         scan shift check
-Scan chains of the top                    65 chains, the longest of 1,993 flops,        clean sign-off run 3,
+Scan chains of the top                    65 chains, the longest of 1,993 flops,        clean sign-off run 4,
                                           127,578 flops in all                          scan shift check
-Shift-mode setup slack at 100 MHz         +4,481.3 ps SS                                clean sign-off run 3
-Output setup at ``scan_out[7]``, the      +74.6 ps SS                                   clean sign-off run 3
+Shift-mode setup slack of the top at      +3,246.5 ps SS, ``scan_en`` to a tile's pin   clean sign-off run 4
+100 MHz
+``scan_en`` in shift, every scan flop's   setup +3,214.6 ps SS, hold +17.7 ps FF        clean sign-off run 4,
+SE pin (flat)                                                                           flat timing
+Output setup at ``scan_out[7]``, the      +74.6 ps SS                                   clean sign-off run 4
 worst output
-Full-load power, standard cells at TT     540.67 mW, and 33.86 mW of SRAMs              clean sign-off run 3,
+Full-load power, standard cells at TT     540.67 mW, and 33.86 mW of SRAMs              clean sign-off run 4,
 (own check)                                                                             idle power check
-Idle power, standard cells at TT (limit   5.57 mW, 1.03% of full load                   clean sign-off run 3,
+Idle power, standard cells at TT (limit   5.57 mW, 1.03% of full load                   clean sign-off run 4,
 15%)                                                                                    idle power check
-Sign-off power at TT, load window         tile 42.45 mW; top 414.30 mW with the tiles   clean sign-off run 3
+Sign-off power at TT, load window         tile 42.45 mW; top 414.30 mW with the tiles   clean sign-off run 4
                                           and SRAMs (estimate)
-Static IR drop in a tile (limit 0.5%)     VDD 0.282% (1.98 mV), VSS 0.333% (2.33 mV)    clean sign-off run 3
-Static IR drop on the top's grid (limit   VDD 1.721% (12.0 mV), VSS 2.016% (14.1 mV),   clean sign-off run 3
+Static IR drop in a tile (limit 0.5%)     VDD 0.282% (1.98 mV), VSS 0.333% (2.33 mV)    clean sign-off run 4
+Static IR drop on the top's grid (limit   VDD 1.721% (12.0 mV), VSS 2.016% (14.1 mV),   clean sign-off run 4
 2.5%)                                     estimate
 ========================================  ============================================  ====================

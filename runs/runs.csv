@@ -66,3 +66,6 @@ flat_timing_5,2026-12-26,rast_top,finish,8.0,0.0,5.9,,,,,00d63f8,check,"top rout
 idle_power_6,2026-12-26,rast_top,finish,,,,,,,,00d63f8,check,"release 1.1 layouts with the power stage (tile route run 11, top route run 17): idle 5.570 mW against 540.673 mW of standard cells at TT (1.03%); 1.0.1: 6.536 against 605.081 mW"
 signoff_clean_3,2026-12-26,both,signoff,13.9,0.0,5.5,,0,10787.8,63882,b8629a0,signoff,"release 1.1: make signoff from a clean checkout, release bars; SIGNOFF PASS rast_tile (28) and rast_top (30); every own check passes (gate-check4 with its listed difference); layouts and figures equal record 5; stopped in the hand-off set at the top model check (splat_ready 5.13 ps optimistic at SS, bound 5); 11,147 s, 2 h 49 min to the end of the own checks"
 handoff_3,2026-12-26,rast_top,handoff,,,,,,,,6b98e8f,check,"build of clean sign-off run 3; the top's model written on the hand-off SPEF (router's SPEF read splat_ready 5.4 ps shorter); model within 2.3 ps of the layout at SS but the splat inputs' hold (13.8 ps pessimistic); scan_en's 60 ps bound taken out; 8 of 8 checks pass; 24 files; 1,223 s"
+timing_checks_1,2026-12-26,both,finish,,,,,,,,71196c5,check,"layouts of clean sign-off run 3; flow slack read over every path group (top with apb_clk at 400 ps: old +18.43, new -2599.46 ps); scan_en free in shift: flat scan_en setup +3214.6 ps SS, hold +17.7 ps FF over 127,578 SE pins; old top shift SDC fails the new flat check"
+signoff_record_6,2026-12-26,both,signoff,13.9,0.0,5.5,,,,,71196c5,signoff,"--only timing --record on the layouts of clean sign-off run 3: timed_endpoints tile 58,902 to 73,451, top 56,192 to 67,846; exceptions 2 to 1 and 18 to 17; 8 of 8 timing checks pass at each level"
+signoff_clean_4,2026-12-26,both,signoff,13.9,0.0,5.5,,0,10787.8,63882,37cb1da,signoff,"make signoff from a clean checkout, release bars, exit 0 in 5,739 s; SIGNOFF PASS rast_tile (27) and rast_top (29); every own check passes (gate-check4 with its listed difference); hand-off 8 of 8; shift setup tile +4331.1, top +3246.5 ps SS, both from scan_en; layouts equal clean sign-off run 3"

@@ -20,18 +20,17 @@ release notes (`doc/release_1.1.rst`, `doc/release_1.0.1.rst`,
 
 ## Status
 
-Release 1.1 is the current release, commit 6b98e8f with the layouts of
-clean sign-off run 3 (`doc/release_1.1.rst`). That run's `make signoff`,
-from a clean checkout of b8629a0 with an empty `build/`, rebuilt both
-levels from RTL to GDS, ended in SIGNOFF PASS at both under the release
-bars and passed every own check, in 2 h 49 min (`runs/signoff_clean_3.rst`).
-It then stopped in the hand-off set, where the top's timing model, written
-on the router's own parasitics, read `splat_ready` 5.13 ps optimistic at
-SS against the check's 5 ps. Commit 6b98e8f writes the model on the
-hand-off parasitics, which are sign-off's, and changes nothing else that
-builds a layout. Its `make handoff` on the same build passed all eight
-checks (`runs/handoff_3.rst`). The whole `make signoff` of 6b98e8f has not
-run in one piece. Later commits change only documents and records.
+Release 1.1 is the current release, with the layouts of clean sign-off
+run 3 (`doc/release_1.1.rst`, commit 6b98e8f). Commit 37cb1da keeps those
+layouts and times more: the flow's slack reports read every path group,
+not `core_clk` alone, and the shift mode times `scan_en` from its port to
+every scan flop (`runs/timing_checks_1.rst`). Its `make signoff`, from a
+clean checkout with an empty `build/`, rebuilt both levels from RTL to GDS
+with byte-identical layouts, ended in SIGNOFF PASS at both under the
+release bars, passed every own check and built and checked the whole
+hand-off set, in one piece (clean sign-off run 4,
+`runs/signoff_clean_4.rst`). Later commits change only documents and
+records.
 
 Release 1.1 keeps the RTL of release 1.0.1 (last RTL change 728bae7,
 `LANES = 8`), its ports, clocks, pipeline, scan and clock gating, and every
@@ -55,25 +54,29 @@ Open in release 1.1:
   specification's (`signoff/pending`, test plan Clock gates in four
   states). The other eleven runs pass, and the one difference is checked
   exactly.
+* The locked testbench checks some rules of the interface more loosely
+  than they are stated, or not at all, for example the cycle in which
+  `pix_valid` falls in a core reset. The test plan lists them (Where the
+  specification leaves a choice).
 
 `make handoff` gathers the hand-off set of both levels in `build/handoff`
 (integration notes, Hand-off views).
 
-Every figure in the table comes from clean sign-off run 3 (commit b8629a0):
-the two sign-off runs under the release bars, the flows' final reports and
-the own checks of the same `make signoff`, and the hand-off row from
-hand-off run 3 on its build. The figures of release 1.0.1 are in its
-release note.
+Every figure in the table comes from clean sign-off run 4 (commit 37cb1da):
+the two sign-off runs under the release bars, the flows' final reports,
+the own checks and the hand-off set of the same `make signoff`. The
+figures of release 1.0.1 are in its release note.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, tile | slack >= 0 at SS and FF | func +16.2 ps SS, +183.3 ps FF; shift +4,686.1 ps SS; TNS 0 | tile sign-off |
+| Setup, tile | slack >= 0 at SS and FF | func +16.2 ps SS, +183.3 ps FF; shift +4,331.1 ps SS (`scan_en` to a scan flop); TNS 0 | tile sign-off |
 | Hold, tile | slack >= 0 at SS and FF | +20.1 ps SS, +5.5 ps FF in both modes; TNS 0 | tile sign-off |
-| Setup, top | slack >= 0 at SS and FF | func +13.9 ps SS, +134.8 ps FF; shift +4,481.3 ps SS; TNS 0 | top sign-off |
+| Setup, top | slack >= 0 at SS and FF | func +13.9 ps SS, +134.8 ps FF; shift +3,246.5 ps SS (`scan_en` to a tile); TNS 0 | top sign-off |
 | Hold, top | slack >= 0 at SS and FF | +21.3 ps SS, +6.1 ps FF in both modes; TNS 0 | top sign-off |
 | Port budgets of the top | slack >= 0 | worst output `scan_out[7]` +74.6 ps SS; port skew 12.2 ps SS, 19.8 ps FF (limit 34.5) | top sign-off |
-| Flat timing, top and tiles | slack >= 0 | func: setup +8.0 ps SS, hold +5.9 ps FF; shift: setup +3,245.8 ps SS, hold +5.9 ps FF | `make flat-timing` |
-| Flow's final reports | slack >= 0 | tile setup +13.4 ps SS, hold +5.4 ps FF; top setup +18.4 ps SS, hold +9.4 ps FF | flow gate |
+| Flat timing, top and tiles | slack >= 0 | func: setup +8.0 ps SS, hold +5.9 ps FF; shift: setup +3,214.6 ps SS, hold +5.9 ps FF | `make flat-timing` |
+| `scan_en` in shift, to every scan flop | slack >= 0 | setup +3,214.6 ps SS, hold +17.7 ps FF, over all 127,578 SE pins | `make flat-timing` |
+| Flow's final reports, every path group | slack >= 0 | tile setup +13.4 ps SS, hold +5.4 ps FF; top setup +4.8 ps SS (an APB crossing's bound), hold +5.7 ps FF | flow gate |
 | Router violations, DRC | 0 | 0 at both levels; sign-off routing, DRC and LVS pass at both | both sign-offs |
 | Throughput | 4.0 cycles per splat | 4.000 | both sign-offs, bench |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | both sign-offs |
@@ -87,7 +90,7 @@ release note.
 | Tile utilization | 68% | 68.98% at placement | `make layout-checks` |
 | Channels | 10 um or less | 7.02 um rows, 9.96 um columns | `make layout-checks` |
 | Scan shift | every chain | 8 tile chains, 65 top chains (longest 1,993) | `make scan-shift` |
-| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 29 s with its stages read; a swapped gate is found in 142 s | `make equiv equiv-fault` |
+| Equivalence with RTL | proved | both final netlists, scan_en held at 0; top in 15 s with its stages read; a swapped gate is found in 56 s | `make equiv equiv-fault` |
 | Idle clock gates | closed within the specification's bounds | two states: 12 of 12 runs; four states: 11 of 12, reset_core one cycle over the testbench's bound (listed) | `make gate-check gate-check4` |
 | Four-state reset | no unknown control output | known for 4,000 core and 551 APB cycles | `make xcheck` |
 | Four-state testbench and reset start | every run passes | 12 of 12 runs in four states; first tile right from zeros, ones, a pattern and 2 random starts | `make bench4 reset-start` |
@@ -97,7 +100,7 @@ release note.
 | Power at TT, workload | lower than 1.0.1 (release 1.1) | sign-off: block 414.30 mW with the tiles and SRAMs (418.46), estimate; tile alone 42.45 mW (42.29). Idle-power check: 540.673 mW of standard cells at load (605.081) | both sign-offs, `make idle-power` |
 | Cells, all levels | about 340,000; 592,000 or fewer (release 1.1) | 584,628 placed (63,882 a tile, 73,572 in the top) | `scripts/count_units.py` |
 | Die | under 1.0.1's (release 1.1) | tile 15,495.0 um2, top 184,270.7 um2 | both sign-offs |
-| Hand-off set | every check passes | 24 files; 8 of 8 checks, port slacks within 0.001 ps of sign-off's, top model within 5 ps optimistic and 15 ps pessimistic | `make handoff` (hand-off run 3) |
+| Hand-off set | every check passes | 24 files; 8 of 8 checks, port slacks within 0.001 ps of sign-off's, top model within 5 ps optimistic and 15 ps pessimistic | `make handoff` |
 
 The cell count is well above the requirements' estimate, with `LANES = 8`
 kept for the throughput requirement. The implementation plan, Size, gives
